@@ -33,6 +33,9 @@ DONT_USE_CELLS  := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFLQN*_ASAP7_75t_* \
                    DFFASRHQN*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* \
                    SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 
+CELL_GDS        := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+PYTHON          ?= python3
+
 export PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS CELL_LEFS DONT_USE_CELLS
 
 # ============================================================================
@@ -44,8 +47,9 @@ huf_partition_BLOCKS    :=
 moguer_huf_BOXES        := huf_partition
 moguer_huf_BLOCKS       := huf_partition
 
-block_lefs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/views/$(block).lef)
-block_libs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/views/$(block)_slow.lib)
+block_lefs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/final/$(block).lef)
+block_libs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/final/$(block)_slow.lib)
+block_gds  = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/final/$(block).gds)
 block_fast = $(subst _slow.lib,_fast.lib,$(call block_libs,$(1)))
 view_of    = $(shell sed -n 's/^$(2) *:= *//p' $(BUILD)/$(1)/macros.mk)
 
@@ -59,13 +63,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
 endef
 
-# $(call run_stage,LEVEL,STAGE)
+# $(call run_stage,LEVEL,STAGE[,SCRIPT])
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "layout: $(1) $(2)"
 	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) \
 	BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIBS="$(call block_libs,$(1))" \
-	$(call layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)
+	$(call layout,$(or $(3),flow/$(1)/$(2).tcl),$(BUILD)/$(1)/logs/$(2).log)
 endef
 
 define level_rules
@@ -128,11 +132,57 @@ $(BUILD)/$(1)/5_route.stamp: FORCE $(BUILD)/$(1)/4_clock.odb
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.stamp
 	$$(call run_stage,$(1),route)
 
+$(BUILD)/$(1)/6_final.stamp: FORCE $(BUILD)/$(1)/5_route.odb
+	$$(call stamp,$(BUILD)/$(1)/5_route.odb $(STAGE_FILES) flow/$(1)/setup.tcl flow/final.tcl constraints/$(1).func.sdc $$(call block_libs,$(1)) $$(call block_fast,$(1)),$(SLOW_LIBS) $(FAST_LIBS))
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp
+	$$(call run_stage,$(1),final,flow/final.tcl)
+
 floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
 pdn-$(1):       $(BUILD)/$(1)/2_pdn.odb
 place-$(1):     $(BUILD)/$(1)/3_place.odb
 clock-$(1):     $(BUILD)/$(1)/4_clock.odb
 route-$(1):     $(BUILD)/$(1)/5_route.odb
+final-$(1):     $(BUILD)/$(1)/6_final.odb
+
+# ---- GDS
+$(BUILD)/$(1)/final/gds.stamp: FORCE $(BUILD)/$(1)/6_final.odb $$(call block_gds,$(1))
+	$$(call stamp,$(BUILD)/$(1)/final/$(1).def scripts/gds_merge.py $$(call block_gds,$(1)),$(CELL_GDS))
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/gds.stamp
+	@echo "gds: $$@"
+	@$(PYTHON) scripts/gds_merge.py --def $(BUILD)/$(1)/final/$(1).def --top $(1) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(CELL_LEFS) $$(call view_of,$(1),MACRO_LEFS) $$(call block_lefs,$(1)) \
+	    --gds $(CELL_GDS) $$(call view_of,$(1),MACRO_GDS) --blocks $$(call block_gds,$(1)) \
+	    --allow-empty 'fakeram.*' --out $$@.new > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	    || { cat $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@mv -f $$@.new $$@
+	@tail -1 $(BUILD)/$(1)/logs/gds.log
+
+gds-$(1): $(BUILD)/$(1)/final/$(1).gds
+
+# ---- abstract and timing views, one corner a session
+$(BUILD)/$(1)/final/views.stamp: FORCE $(BUILD)/$(1)/6_final.odb
+	$$(call stamp,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/final/$(1).spef $(STAGE_FILES) flow/views.tcl constraints/$(1).func.sdc $$(call block_libs,$(1)),$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
+
+$(BUILD)/$(1)/final/$(1).lef: $(BUILD)/$(1)/final/views.stamp
+	@$$(foreach corner,slow typical fast, \
+	    VIEW_CORNER=$$(corner) VIEW_LIBS="$$(call view_libs,$$(corner))" \
+	    $$(MAKE) --no-print-directory view-stage LEVEL=$(1) CORNER=$$(corner) &&) true
+
+$(BUILD)/$(1)/final/$(1)_slow.lib: $(BUILD)/$(1)/final/$(1).lef
+
+views-$(1): $(BUILD)/$(1)/final/$(1).lef
+
+# ---- hand-off views
+handoff-$(1): gds-$(1) views-$(1)
+	@cp -f constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/final/
+	@ls $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).lef \
+	    $(BUILD)/$(1)/final/$(1)_slow.lib $(BUILD)/$(1)/final/$(1)_typical.lib \
+	    $(BUILD)/$(1)/final/$(1)_fast.lib $(BUILD)/$(1)/final/$(1).v \
+	    $(BUILD)/$(1)/final/$(1).spef $(BUILD)/$(1)/final/$(1).func.sdc \
+	    $(BUILD)/$(1)/final/$(1).shift.sdc
 
 # ---- checks and picture
 check-$(1): $(BUILD)/$(1)/1_floorplan.odb $(BUILD)/$(1)/3_place.odb
@@ -142,42 +192,34 @@ check-$(1): $(BUILD)/$(1)/1_floorplan.odb $(BUILD)/$(1)/3_place.odb
 	    grep -h '^pass\|^FAIL\|^check_floorplan\|ERROR' $(BUILD)/$(1)/logs/check_$$$$stage.log; \
 	done; exit $$$$status
 
+clock-report-$(1): $(BUILD)/$(1)/6_final.odb
+	$$(call run_stage,$(1),clock_report,scripts/clock_report.tcl)
+
 picture-$(1): $(BUILD)/$(1)/3_place.odb
 	@echo "picture: $(BUILD)/$(1)/$(1).png"
 	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) BLOCK_LEFS="$$(call block_lefs,$(1))" \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
 	    > $(BUILD)/$(1)/logs/picture.log 2>&1
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) clock-$(1) route-$(1) check-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) clock-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) handoff-$(1) check-$(1) picture-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ============================================================================
-# Partition views
+# Views
 # ============================================================================
 
-# The top reads the partition as an abstract and one timing view a corner,
-# each corner written in a session of its own. The placed partition serves
-# until the top has a clock tree.
-VIEW_STAGE      := 3_place
-VIEW_DIR        := $(BUILD)/huf_partition/views
 view_libs        = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 
-$(VIEW_DIR)/views.stamp: FORCE $(BUILD)/huf_partition/$(VIEW_STAGE).odb
-	$(call stamp,$(BUILD)/huf_partition/$(VIEW_STAGE).odb $(STAGE_FILES) flow/huf_partition/views.tcl constraints/huf_partition.func.sdc,$(VIEW_STAGE))
+# One corner in one session: with several loaded, the fast view gets the
+# slow clock-to-output, which hides hold misses at the top.
+view-stage:
+	$(call run_stage,$(LEVEL),views_$(CORNER),flow/views.tcl)
 
-$(VIEW_DIR)/huf_partition.lef: $(VIEW_DIR)/views.stamp
-	@mkdir -p $(BUILD)/huf_partition/logs
-	@echo "layout: huf_partition views"
-	@$(foreach corner,slow typical fast, \
-	    FLOW_LEVEL=huf_partition FLOW_BUILD=$(BUILD)/huf_partition BLOCK_LEFS= BLOCK_LIBS= \
-	    VIEW_CORNER=$(corner) VIEW_STAGE=$(VIEW_STAGE) VIEW_LIBS="$(call view_libs,$(corner))" \
-	    $(call layout,flow/huf_partition/views.tcl,$(BUILD)/huf_partition/logs/views_$(corner).log) &&) true
-
-$(VIEW_DIR)/huf_partition_slow.lib: $(VIEW_DIR)/huf_partition.lef
-
-views: $(VIEW_DIR)/huf_partition.lef
+views: $(foreach level,$(LEVELS),views-$(level))
+gds: $(foreach level,$(LEVELS),gds-$(level))
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 # ============================================================================
 # Groups
@@ -189,6 +231,12 @@ place: $(foreach level,$(LEVELS),place-$(level))
 check: $(foreach level,$(LEVELS),check-$(level))
 pictures: $(foreach level,$(LEVELS),picture-$(level))
 
+# The top's drop is fed at an assumed bump array, whose feed points follow
+# the M9 straps of the final layout.
+bumps: $(BUILD)/moguer_huf/6_final.odb
+	$(PYTHON) scripts/bump_sources.py $(BUILD)/moguer_huf/final/moguer_huf.def \
+	    --out signoff/moguer_huf.bumps.toml
+
 release-check: synth
 	scripts/release_check
 
@@ -197,5 +245,5 @@ clean:
 
 FORCE:
 
-.PHONY: macros synth place check pictures views release-check clean FORCE
+.PHONY: macros synth place check pictures views gds handoff view-stage bumps release-check clean FORCE
 include verify.mk

@@ -4,10 +4,11 @@
 
 include = "signoff/huf_partition.limits.toml"
 design  = "designs/huf_partition.json"
+patience = 2
 
 [files]
 synth = "build/huf_partition/synth/huf_partition.v"
-def   = "build/huf_partition/5_route.def"
+def   = "build/huf_partition/final/huf_partition.def"
 gds   = "build/huf_partition/final/huf_partition.gds"
 
 # ----------------------------------------------------------------------------

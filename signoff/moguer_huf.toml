@@ -2,7 +2,7 @@
 # moguer_huf.toml : sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/moguer_huf.limits.toml"
+include  = ["signoff/moguer_huf.limits.toml", "signoff/moguer_huf.bumps.toml"]
 design   = "design.json"
 patience = 4
 
@@ -10,7 +10,7 @@ related_clocks = [["clk", "reg_clk"]]
 
 [files]
 synth = "build/moguer_huf/synth/moguer_huf.v"
-def   = "build/moguer_huf/5_route.def"
+def   = "build/moguer_huf/final/moguer_huf.def"
 gds   = "build/moguer_huf/final/moguer_huf.gds"
 
 # ----------------------------------------------------------------------------
@@ -53,9 +53,9 @@ model = ["tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "huf_partition"
-lef  = "build/huf_partition/views/huf_partition.lef"
+lef  = "build/huf_partition/final/huf_partition.lef"
 gds  = "build/huf_partition/final/huf_partition.gds"
-lib  = { slow = "build/huf_partition/views/huf_partition_slow.lib", typical = "build/huf_partition/views/huf_partition_typical.lib", fast = "build/huf_partition/views/huf_partition_fast.lib" }
+lib  = { slow = "build/huf_partition/final/huf_partition_slow.lib", typical = "build/huf_partition/final/huf_partition_typical.lib", fast = "build/huf_partition/final/huf_partition_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
