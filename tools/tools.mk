@@ -31,6 +31,9 @@ layout = $(LAYOUT_TOOL) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 
+# Netlist runs take the cell models without their specify blocks.
+NETLIST_SIM_OPTIONS := -nospecify --threads 2 --build-threads 2
+
 # $(call prove,JOB)
 prove = $(EQUIV_TOOL) --config $(1)
 
