@@ -132,8 +132,14 @@ $(BUILD)/$(1)/5_route.stamp: FORCE $(BUILD)/$(1)/4_clock.odb
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.stamp
 	$$(call run_stage,$(1),route)
 
-$(BUILD)/$(1)/6_final.stamp: FORCE $(BUILD)/$(1)/5_route.odb
-	$$(call stamp,$(BUILD)/$(1)/5_route.odb $(STAGE_FILES) flow/$(1)/setup.tcl flow/final.tcl constraints/$(1).func.sdc $$(call block_libs,$(1)) $$(call block_fast,$(1)),$(SLOW_LIBS) $(FAST_LIBS))
+$(BUILD)/$(1)/5_repair.stamp: FORCE $(BUILD)/$(1)/5_route.odb
+	$$(call stamp,$(BUILD)/$(1)/5_route.odb $(STAGE_FILES) flow/$(1)/setup.tcl flow/repair.tcl constraints/$(1).func.sdc $$(call block_libs,$(1)) $$(call block_fast,$(1)),$(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE_CELLS))
+
+$(BUILD)/$(1)/5_repair.odb: $(BUILD)/$(1)/5_repair.stamp
+	$$(call run_stage,$(1),repair,flow/repair.tcl)
+
+$(BUILD)/$(1)/6_final.stamp: FORCE $(BUILD)/$(1)/5_repair.odb
+	$$(call stamp,$(BUILD)/$(1)/5_repair.odb $(STAGE_FILES) flow/$(1)/setup.tcl flow/final.tcl constraints/$(1).func.sdc $$(call block_libs,$(1)) $$(call block_fast,$(1)),$(SLOW_LIBS) $(FAST_LIBS))
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp
 	$$(call run_stage,$(1),final,flow/final.tcl)
@@ -143,6 +149,7 @@ pdn-$(1):       $(BUILD)/$(1)/2_pdn.odb
 place-$(1):     $(BUILD)/$(1)/3_place.odb
 clock-$(1):     $(BUILD)/$(1)/4_clock.odb
 route-$(1):     $(BUILD)/$(1)/5_route.odb
+repair-$(1):    $(BUILD)/$(1)/5_repair.odb
 final-$(1):     $(BUILD)/$(1)/6_final.odb
 
 # ---- GDS
@@ -201,7 +208,7 @@ picture-$(1): $(BUILD)/$(1)/3_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
 	    > $(BUILD)/$(1)/logs/picture.log 2>&1
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) clock-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) handoff-$(1) check-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) clock-$(1) route-$(1) repair-$(1) final-$(1) gds-$(1) views-$(1) handoff-$(1) check-$(1) picture-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -246,4 +253,5 @@ clean:
 FORCE:
 
 .PHONY: macros synth place check pictures views gds handoff view-stage bumps release-check clean FORCE
+include tools/equiv.mk
 include verify.mk

@@ -34,21 +34,179 @@ bench-check:
 # Each level goes as far as the flow takes it, and the gate below judges
 # the last stage that it reached.
 flow-check:
-	$(MAKE) route-huf_partition views
-	$(MAKE) route-moguer_huf || echo "flow: moguer_huf stopped before routing"
-	$(MAKE) check release-check pictures
+	$(MAKE) handoff-huf_partition
+	$(MAKE) handoff-moguer_huf || echo "flow: moguer_huf stopped before its hand-off views"
+	$(MAKE) check release-check pictures clock-report
 	python3 scripts/flow_gate.py $(BUILD) huf_partition moguer_huf
 
-early-check:
-	signoff run signoff/huf_partition.toml -j $(SIGNOFF_CORES) \
-	    --early $(BUILD)/huf_partition/3_place.def --out $(SIGNOFF_OUT)/huf_partition.early
-	signoff run signoff/moguer_huf.toml -j $(SIGNOFF_CORES) \
-	    --early $(BUILD)/moguer_huf/3_place.def --out $(SIGNOFF_OUT)/moguer_huf.early
+clock-report: $(foreach level,$(LEVELS),clock-report-$(level))
+
+# ============================================================================
+# Scan shift through every chain of the final netlists
+# ============================================================================
+
+# A level's netlist and report folder can be pointed elsewhere, for a run
+# before the final netlists exist and for the self-test.
+scan_netlist     = $(or $(SCAN_NETLIST_$(1)),$(BUILD)/$(1)/final/$(1).v)
+scan_checks      = $(or $(SCAN_CHECKS_$(1)),$(BUILD)/$(1)/checks)
+scan_blocks      = $(foreach block,$($(1)_BLOCKS), \
+                       --block $(block):$(call scan_netlist,$(block)):$(BUILD)/$(block)/scan_chains.txt)
+SCAN_MEMORIES   := tb/fakeram_256x64.sv tb/fakeram7_256x256.sv
+
+define scan_shift_rule
+scan-shift-$(1):
+	python3 scripts/scan_shift.py --level $(1) \
+	    --netlist $(call scan_netlist,$(1)) --chains $(BUILD)/$(1)/scan_chains.txt \
+	    $(call scan_blocks,$(1)) \
+	    --models $(PLATFORM_DIR)/verilog/stdcell $(addprefix --memory ,$(SCAN_MEMORIES)) \
+	    --sim-options='$(NETLIST_SIM_OPTIONS)' \
+	    --out $(call scan_checks,$(1)) \
+	    --simulate '$(call simulate,$(call scan_checks,$(1))/scan_shift/files.f,scan_shift_tb,1)'
+
+.PHONY: scan-shift-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))
+
+scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
+
+scan-shift-selftest:
+	tests/selftest/scan_shift.sh
+
+.PHONY: scan-shift scan-shift-selftest
+
+# ============================================================================
+# Four-state reset check
+# ============================================================================
+
+XCHECK_LEVELS   := huf_partition moguer_huf
+XCHECK_VIEWS    := rtl netlist
+XCHECK_SEED     := 1
+
+# Every level and view runs, and any miss fails the target at the end.
+xcheck:
+	@status=0; \
+	for level in $(XCHECK_LEVELS); do \
+	    for view in $(XCHECK_VIEWS); do \
+	        python3 scripts/xcheck.py --build $(BUILD) --level $$level --view $$view || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+xcheck-rtl xcheck-netlist: xcheck-%:
+	@status=0; \
+	for level in $(XCHECK_LEVELS); do \
+	    python3 scripts/xcheck.py --build $(BUILD) --level $$level --view $* || status=1; \
+	done; \
+	exit $$status
+
+# One bench run, called by scripts/xcheck.py with the list and top it wrote
+xcheck-sim:
+	$(call simulate,$(XCHECK_LIST),$(XCHECK_TOP),$(XCHECK_SEED))
+
+xcheck-selftest:
+	bash tests/selftest/xcheck.sh $(BUILD)
+
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-sim xcheck-selftest
+
+# ============================================================================
+# Layout checks of the final views
+# ============================================================================
+
+# Each check reads the final DEF, netlist or GDS of a level and writes its
+# report to build/LEVEL/checks/. A missing file fails the check.
+final_view      = $(BUILD)/$(1)/final/$(1).$(2)
+checks_dir      = $(BUILD)/$(1)/checks
+layout_lefs     = $(CELL_LEFS) $(call view_of,$(1),MACRO_LEFS) $(call block_lefs,$(1)) \
+                  $(foreach block,$($(1)_BLOCKS),$(call view_of,$(block),MACRO_LEFS))
+
+# The specification bounds utilization only at the start (62% in the
+# partition, held by the floorplan check). After routing the partition is
+# held to 80% and the top's own cells to 70% of the core that its blocks and
+# macros leave free, as the floorplan check does after placement.
+huf_partition_UTILIZATION := --max 80
+moguer_huf_UTILIZATION    := --max-free-density 70
+
+define layout_check_rules
+
+vt-share-$(1):
+	python3 scripts/vt_share.py --level $(1) \
+	    --def $(call final_view,$(1),def) --netlist $(call final_view,$(1),v) \
+	    --lef $$(call layout_lefs,$(1)) \
+	    $(foreach block,$($(1)_BLOCKS),--block $(block)=$(call final_view,$(block),def)) \
+	    --report $(call checks_dir,$(1))/vt_share.txt
+
+utilization-$(1):
+	python3 scripts/utilization.py --level $(1) --def $(call final_view,$(1),def) \
+	    --lef $$(call layout_lefs,$(1)) --setup flow/$(1)/setup.tcl $($(1)_UTILIZATION) \
+	    --report $(call checks_dir,$(1))/utilization.txt
+
+release-check-$(1):
+	scripts/release_check --report $(call checks_dir,$(1))/release_check.txt --top $(1) \
+	    $$(foreach cell,$($(1)_BLOCKS) $$(call view_of,$(1),MACRO_NAMES),--require $$(cell)) \
+	    $(call final_view,$(1),gds) $(call final_view,$(1),v) $(call final_view,$(1),def)
+
+.PHONY: vt-share-$(1) utilization-$(1) release-check-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call layout_check_rules,$(level))))
+
+vt-share: $(foreach level,$(LEVELS),vt-share-$(level))
+utilization: $(foreach level,$(LEVELS),utilization-$(level))
+release-check-final: $(foreach level,$(LEVELS),release-check-$(level))
+layout-checks: vt-share utilization release-check-final
+
+# ============================================================================
+# Self-tests of the project's own checks
+# ============================================================================
+
+selftest:
+	tests/selftest/run_all.sh
+
+.PHONY: vt-share utilization release-check-final layout-checks selftest
+
+# ============================================================================
+# Flat timing across the hierarchy
+# ============================================================================
+
+# scripts/flat_timing.py runs each mode and corner as a flat-timing-session
+# of its own, and hands it the inputs in FLAT_* variables.
+FLAT_MAKE       ?= $(MAKE)
+
+flat-timing:
+	python3 scripts/flat_timing.py --build $(BUILD) --make "$(FLAT_MAKE)" $(FLAT_ARGS)
+
+flat-timing-session:
+	@mkdir -p $(FLAT_REPORTS)
+	@$(call layout,scripts/flat_timing.tcl,$(FLAT_REPORTS)/session.log)
+
+# Bad inputs that the check must refuse
+flat-timing-selftest:
+	FLAT_MAKE="$(FLAT_MAKE)" bash tests/selftest/flat_timing.sh $(BUILD)
+
+.PHONY: flat-timing flat-timing-session flat-timing-selftest
+
+# ============================================================================
+# Own checks in CI
+# ============================================================================
+
+# A miss passes only where signoff/pending lists its key.
+own-checks:
+	@status=0; \
+	for check in scan_shift:scan-shift xcheck:xcheck equiv:equiv vt_share:vt-share \
+	             utilization:utilization release_final:release-check-final \
+	             flat_timing:flat-timing; do \
+	    key=$${check%%:*}; target=$${check#*:}; \
+	    scripts/pending_gate $$key $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: own-checks clock-report
 
 # ============================================================================
 # Everything that CI runs
 # ============================================================================
 
-ci: model-check bench-check flow-check early-check
+ci: model-check bench-check flow-check own-checks selftest early-check
 
 .PHONY: model-check bench-check flow-check early-check ci

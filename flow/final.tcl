@@ -6,7 +6,7 @@ source flow/common.tcl
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 
 set ::clock_tree_built 1
-open_stage 5_route both
+open_stage 5_repair both
 set_propagated_clock [all_clocks]
 set final_dir $build_dir/final
 file mkdir $final_dir

@@ -40,6 +40,7 @@ foreach clock_port $clock_ports {
     set arrivals {}
     foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $clock_port] -filter "direction == input"] {
         if {![get_property $pin is_clock]} continue
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
         set value [get_property $pin arrival_max_rise]
         if {$value ne ""} { lappend arrivals $value }
     }
@@ -52,6 +53,60 @@ foreach clock_port $clock_ports {
     set port_places($clock_port) $port_place
     lappend lines [format "%-44s %.1f %.1f" "clock port $clock_port at (um)" {*}$port_place]
 }
+
+# ============================================================================
+# Registers on port paths
+# ============================================================================
+
+proc port_clock {port} {
+    global clock_ports
+    if {[info exists ::port_clocks]} {
+        foreach {clock patterns} $::port_clocks {
+            foreach pattern $patterns {
+                if {[string match $pattern $port]} { return $clock }
+            }
+        }
+    }
+    return [lindex $clock_ports 0]
+}
+
+proc port_register_arrivals {port cells} {
+    set arrivals {}
+    foreach inst $cells {
+        if {[get_full_name $inst] eq "" || ![get_property $inst is_sequential]} continue
+        foreach pin [get_pins -quiet [get_full_name $inst]/*] {
+            if {[get_property $pin is_clock]} { lappend arrivals [get_property $pin arrival_max_rise] }
+        }
+    }
+    return $arrivals
+}
+
+set off_mean 0
+set port_count 0
+set worst_port ""
+set worst_offset 0.0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[string match scan* $name]} continue
+    if {[get_property $port direction] eq "input"} {
+        set cells [get_fanout -from $port -endpoints_only -only_cells]
+    } else {
+        set cells [get_fanin -to $port -startpoints_only -only_cells]
+    }
+    set mean $registers_mean([port_clock $name])
+    foreach value [port_register_arrivals $port $cells] {
+        if {$value eq ""} continue
+        incr port_count
+        set offset [expr {$value - $mean}]
+        if {abs($offset) > 0.05 * [get_property [get_clocks [port_clock $name]] period]} { incr off_mean }
+        if {abs($offset) > abs($worst_offset)} {
+            set worst_offset $offset
+            set worst_port $name
+        }
+    }
+}
+lappend lines [format "%-44s %7d, %d over 5%% of the period from the mean, worst %.1f ps at %s" \
+    "registers on port paths" $port_count $off_mean $worst_offset $worst_port]
 
 # ============================================================================
 # Clock gates

@@ -29,6 +29,52 @@ read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 
 # ============================================================================
+# Balance
+# ============================================================================
+
+# Mean arrival at the register clock pins of a clock, blocks left out
+proc clock_mean {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $clock] -filter "direction == input"] {
+        if {![get_property $pin is_clock]} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock]} continue
+        set value [get_property $pin arrival_max_rise]
+        if {$value eq ""} continue
+        set total [expr {$total + $value}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+# reg_clk is a divided copy of clk, and paths join the two trees, so its
+# root is delayed by buffers at the port until its registers meet the mean
+# arrival of clk's.
+proc delay_clock_root {clock reference buffer} {
+    set block [ord::get_db_block]
+    set port  [$block findBTerm $clock]
+    set box   [$port getBBox]
+    set place [list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                    [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set added 0
+    while {$added < 64} {
+        estimate_parasitics -placement
+        set gap [expr {[clock_mean $reference] - [clock_mean $clock]}]
+        if {$gap < 10.0} break
+        insert_buffer -net [get_nets -of_objects [get_ports $clock]] -buffer_cell $buffer \
+            -location $place -buffer_name ${clock}_delay_$added -net_name ${clock}_delay_net_$added
+        incr added
+    }
+    puts "balance: $added buffers at the root of $clock, [format %.1f $gap] ps from $reference"
+}
+
+delay_clock_root [lindex $clock_ports 1] [lindex $clock_ports 0] $clock_delay_buffer
+detailed_placement
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+
+# ============================================================================
 # Repair
 # ============================================================================
 

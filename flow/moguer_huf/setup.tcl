@@ -67,6 +67,7 @@ set place_density       0.70
 set scan_enable_port    scan_en
 set reset_ports         {rst_n reg_rst_n}
 set clock_ports         {clk reg_clk}
+set port_clocks         {reg_clk {s_axil_* reg_rst_n}}
 
 # ============================================================================
 # Clock tree
@@ -75,6 +76,7 @@ set clock_ports         {clk reg_clk}
 set clock_root_buffer   BUFx12_ASAP7_75t_R
 set clock_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_max_skew      30
+set clock_delay_buffer  BUFx4_ASAP7_75t_R
 set hold_repair_margin  10
 
 # ============================================================================
@@ -82,6 +84,8 @@ set hold_repair_margin  10
 # ============================================================================
 
 set route_adjustment    0.25
+set routed_setup_margin 10
+set routed_hold_margin  10
 set filler_cells        {}
 foreach flavour {R L SL} {
     foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

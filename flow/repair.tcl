@@ -1,0 +1,29 @@
+# ============================================================================
+# repair.tcl : timing repair on the routed and extracted layout
+# ============================================================================
+
+source flow/common.tcl
+source flow/$::env(FLOW_LEVEL)/setup.tcl
+
+set ::clock_tree_built 1
+open_stage 5_route both
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Global-route estimates leave some tens of picoseconds to extraction, so the
+# last misses are repaired on extracted wires and routed again in place.
+remove_fillers
+repair_routed_timing \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -setup_margin $routed_setup_margin \
+    -hold_margin  $routed_hold_margin
+filler_placement $filler_cells
+check_placement
+
+report_stage 5_repair
+save_stage 5_repair
