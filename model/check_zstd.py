@@ -49,20 +49,34 @@ def section_length(data):
 # ============================================================================
 
 def chains_of(case):
-    """Runs of an error-free Compressed section and the Treeless ones that reuse its tree."""
+    """Runs of a Compressed section and the error-free Treeless ones that reuse its tree.
+
+    Each link is (entry, section bytes, literals encoded, literals of the model).
+    A section that fails only the fit check is replaced by its stand-in, which
+    holds the same tree with the right size, so that the Treeless sections
+    after it can be checked.
+    """
     chains = []
     chain = None
     skipped = 0
     for entry, result in zip(case.entries, case.results):
         if entry.section is None or result.rule:
             continue
-        if entry.section.block_type == model.BLOCK_COMPRESSED:
-            chain = [(entry, result)] if not result.error else None
+        section = entry.section
+        if section.block_type == model.BLOCK_COMPRESSED:
+            chain = None
+            if not result.error:
+                data = case.memory.read(section.addr, len(section.data))
+                chain = [(entry, data, section.literals, result.literals)]
+            elif entry.stand_in is not None and result.detail == "tree fit":
+                stand_in = entry.stand_in
+                chain = [(entry, stand_in.data, stand_in.literals, stand_in.literals)]
             if chain:
                 chains.append(chain)
         elif not result.error:
             if chain:
-                chain.append((entry, result))
+                data = case.memory.read(section.addr, len(section.data))
+                chain.append((entry, data, section.literals, result.literals))
             else:
                 skipped += 1
     return chains, skipped
@@ -74,21 +88,18 @@ def check_generated(seed, names, tally):
         chains, skipped = chains_of(case)
         passed = failed = 0
         for chain in chains:
-            sections = []
-            for entry, _ in chain:
-                section = entry.section
-                sections.append(case.memory.read(section.addr, len(section.data)))
-            total = sum(result.regen for _, result in chain)
+            sections = [data for _, data, _, _ in chain]
+            total = sum(len(literals) for _, _, _, literals in chain)
             try:
                 output = zstd_decode(sections, total)
             except zstandard.ZstdError as failure:
                 output = b""
                 print(f"  {name}: zstd rejects a chain: {failure}")
             start = 0
-            for entry, result in chain:
-                part = output[start:start + result.regen]
-                start += result.regen
-                if part == entry.section.literals == result.literals:
+            for entry, _, encoded, literals in chain:
+                part = output[start:start + len(literals)]
+                start += len(literals)
+                if part == encoded == literals:
                     passed += 1
                 else:
                     failed += 1
@@ -96,7 +107,7 @@ def check_generated(seed, names, tally):
         tally["generated passed"] += passed
         tally["generated failed"] += failed
         print(f"{name:9s} sections checked against zstd: {passed} passed, {failed} failed, "
-              f"{skipped} treeless skipped (no error-free tree in the frame)")
+              f"{skipped} treeless skipped (no tree in the frame)")
 
 
 # ============================================================================

@@ -104,6 +104,8 @@ class Entry:
         self.header_fill = b""
         self.jump_fill = b""
         self.gap = None
+        self.tree_offset = None
+        self.stand_in = None
         self.errline = None
         self.value = None
 
@@ -157,6 +159,8 @@ class Case:
             addr = cursor + gap
             if addr % model.LINE_BYTES == 0:
                 addr += rng.randint(1, 31)
+            if entry.tree_offset is not None:
+                addr += (entry.tree_offset - addr - len(entry.section.header)) % model.LINE_BYTES
             entry.section.addr = addr
             memory += bytes(rng.getrandbits(8) for _ in range(addr - BASE_ADDR - len(memory)))
             memory += entry.section.data
@@ -183,6 +187,8 @@ class Case:
         tree_addr = section.addr + len(section.header)
         if entry.errline == "tree":
             return (tree_addr + len(section.tree) - 1) >> 5
+        if entry.errline == "tree first":
+            return tree_addr >> 5
         start = tree_addr + len(section.tree) + len(section.jump)
         index = entry.errline
         addr = start + sum(len(s) for s in section.streams[:index])
@@ -242,6 +248,20 @@ def wide_text_set(source):
     sample = source.text(16384)
     weight_set = own_weight_set(sample)
     return weight_set
+
+
+def wide_fse_set(rng, smallest, largest):
+    """A weight set over many symbols whose FSE tree description has smallest..largest bytes."""
+    while True:
+        last = rng.randint(200, 255)
+        present = rng.sample(range(last), rng.randint(90, min(230, last))) + [last]
+        spread = rng.uniform(4, 9)
+        counts = {s: max(1, int(2 ** rng.uniform(0, spread))) for s in present}
+        weight_set = encode.weight_set_for(counts)
+        tree = encode.tree_fse(encode.listed_weights(weight_set.weights), rng, 6, rng.random() < 0.5)
+        if tree and smallest <= len(tree) <= largest:
+            assert model.decode_tree(tree) == (weight_set.weights, weight_set.max_bits)
+            return weight_set, tree
 
 
 def draw(rng, weight_set, count):
@@ -336,7 +356,29 @@ def case_small(seed):
     case.compressed(source.text(1000, text_symbols), text_set, True, "direct", size_format=2,
                     note="four 1000 four-byte header")
     case.compressed(source.text(2000, text_symbols), text_set, True, "fse", note="four 2000 wide tree")
+
+    # Long FSE trees that start at the last byte of a line reach the fourth
+    # line of the weight decoder's store, and from 98 bytes a fifth. They draw
+    # from a random source of their own, so the sections above keep their bytes
+    # and places.
+    wide = random.Random(f"{seed}:small:long trees")
+    for smallest, largest, four, count in ((66, 70, False, 400), (98, 127, True, 1200)):
+        weight_set, tree = wide_fse_set(wide, smallest, largest)
+        section = encode.encode_section(draw(wide, weight_set, count), weight_set, tree, four)
+        entry = case.add(section, None, weight_set, f"{count} literals, FSE tree of {len(tree)} bytes")
+        entry.tree_offset = 31
+        case.current = weight_set
+        case.treeless(draw(wide, weight_set, 300), not four, note="treeless after a long FSE tree")
     case.finish()
+
+    # tree bytes from the line start: 96 and up, and a fifth line
+    reach = []
+    for entry in case.entries:
+        if entry.tree_offset is not None:
+            first = entry.section.addr + len(entry.section.header)
+            assert first % model.LINE_BYTES == entry.tree_offset
+            reach.append(entry.tree_offset + len(entry.section.tree) - 1)
+    assert min(reach) >= 96 and max(reach) >= 4 * model.LINE_BYTES
     return case
 
 
@@ -530,6 +572,52 @@ def case_errors(seed):
     good(50, True)
     good(50, False)
     good(4000, True)
+
+    # fit errors one byte short, whose trees still become the valid current set
+    extra = random.Random(f"{seed}:errors:fit")
+    extra_source = TextSource(random.Random(extra.getrandbits(32)))
+    for four in (True, False):
+        literals = extra_source.text(90 if four else 70)
+        weight_set = own_weight_set(literals)
+        tree = encode.tree_for(weight_set, extra.choice(["direct", "fse"]), extra)
+        whole = encode.encode_section(literals, weight_set, tree, four)
+        comp = len(tree)
+        if four:
+            comp += 6 + sum(len(stream) for stream in whole.streams[:3])
+        short = encode.Section(model.BLOCK_COMPRESSED, len(literals), tree, whole.streams, four, comp=comp)
+        entry = case.add(short, "tree fit", None, f"fit, {'four' if four else 'single'} streams")
+        entry.stand_in = whole
+        case.current = weight_set
+        case.treeless(extra_source.text(60, symbols_of(weight_set)), four, note="treeless after a fit error")
+
+    # an incomplete tree clears the set that the fit errors left valid
+    literals = extra_source.text(60)
+    section = encode.encode_section(literals, own_weight_set(literals), bytes([0x83, 0x22, 0x10]), True)
+    case.add(section, "tree remainder", None, "incomplete tree")
+    literals = extra_source.text(80, symbols_of(case.current))
+    case.add(encode.encode_section(literals, case.current, None, True), "invalid set", None,
+             "treeless after an incomplete tree")
+
+    # FSE description with no weight stream after it
+    header = encode.write_ncount(encode.normalize([10, 20, 30, 4], 6, False), 6)
+    literals = extra_source.text(50)
+    section = encode.encode_section(literals, own_weight_set(literals), bytes([len(header)]) + header, True)
+    case.add(section, "tree fse_bitstream", None, "FSE description alone")
+
+    # read error on the line holding the tree's first byte
+    literals = extra_source.text(200)
+    weight_set = own_weight_set(literals)
+    section = encode.encode_section(literals, weight_set, encode.tree_for(weight_set, "fse", extra), True)
+    entry = case.add(section, "tree axi", None, "axi first tree line")
+    entry.gap = 96
+    entry.tree_offset = 31
+    entry.errline = "tree first"
+
+    literals = extra_source.text(300)
+    weight_set = own_weight_set(literals)
+    section = encode.encode_section(literals, weight_set, encode.tree_for(weight_set, "direct", extra), False)
+    case.add(section, None, weight_set, "good compressed")
+    case.current = weight_set
     case.finish()
     return case
 
