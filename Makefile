@@ -199,16 +199,19 @@ check-$(1): $(BUILD)/$(1)/1_floorplan.odb $(BUILD)/$(1)/3_place.odb
 	    grep -h '^pass\|^FAIL\|^check_floorplan\|ERROR' $(BUILD)/$(1)/logs/check_$$$$stage.log; \
 	done; exit $$$$status
 
+route-drc-$(1): $(BUILD)/$(1)/6_final.odb
+	$$(call run_stage,$(1),route_drc,scripts/route_drc.tcl)
+
 clock-report-$(1): $(BUILD)/$(1)/6_final.odb
 	$$(call run_stage,$(1),clock_report,scripts/clock_report.tcl)
 
-picture-$(1): $(BUILD)/$(1)/3_place.odb
+picture-$(1): $(BUILD)/$(1)/6_final.odb
 	@echo "picture: $(BUILD)/$(1)/$(1).png"
 	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) BLOCK_LEFS="$$(call block_lefs,$(1))" \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
 	    > $(BUILD)/$(1)/logs/picture.log 2>&1
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) clock-$(1) route-$(1) repair-$(1) final-$(1) gds-$(1) views-$(1) handoff-$(1) check-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) clock-$(1) route-$(1) repair-$(1) final-$(1) route-drc-$(1) gds-$(1) views-$(1) handoff-$(1) check-$(1) picture-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

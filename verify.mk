@@ -4,7 +4,8 @@
 
 SIGNOFF_OUT     := $(BUILD)/signoff
 SIGNOFF_CORES   := 8
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS  := lock,design,bench,coverage,mutants
+PARTITION_CHECKS := lock,design,bench,coverage
 
 # ============================================================================
 # Reference model
@@ -24,7 +25,7 @@ model-check:
 bench-check:
 	signoff run signoff/moguer_huf.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) \
 	    --out $(SIGNOFF_OUT)/moguer_huf.function
-	signoff run signoff/huf_partition.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	signoff run signoff/huf_partition.toml -j $(SIGNOFF_CORES) --only $(PARTITION_CHECKS) \
 	    --out $(SIGNOFF_OUT)/huf_partition.function
 
 # ============================================================================
@@ -36,10 +37,11 @@ bench-check:
 flow-check:
 	$(MAKE) handoff-huf_partition
 	$(MAKE) handoff-moguer_huf || echo "flow: moguer_huf stopped before its hand-off views"
-	$(MAKE) check release-check pictures clock-report
+	$(MAKE) check release-check pictures clock-report route-drc
 	python3 scripts/flow_gate.py $(BUILD) huf_partition moguer_huf
 
 clock-report: $(foreach level,$(LEVELS),clock-report-$(level))
+route-drc: $(foreach level,$(LEVELS),route-drc-$(level))
 
 # ============================================================================
 # Scan shift through every chain of the final netlists
@@ -160,8 +162,9 @@ layout-checks: vt-share utilization release-check-final
 # Self-tests of the project's own checks
 # ============================================================================
 
+selftest: LAYOUT_THREADS := 1
 selftest:
-	tests/selftest/run_all.sh
+	IDLE_POWER_COMMAND='$(IDLE_POWER_COMMAND)' tests/selftest/run_all.sh
 
 .PHONY: vt-share utilization release-check-final layout-checks selftest
 
@@ -187,6 +190,29 @@ flat-timing-selftest:
 .PHONY: flat-timing flat-timing-session flat-timing-selftest
 
 # ============================================================================
+# Idle power
+# ============================================================================
+
+# The workload run of the final netlists gives the net activity of the load
+# and idle windows, and each level's standard cells are powered over both.
+# The two power sessions run side by side on one thread each.
+IDLE_POWER_SIM      = $(call simulate,{list},{top},{seed})
+IDLE_POWER_COMMAND  = $(call layout,scripts/idle_power.tcl,{log})
+IDLE_POWER_OPTIONS ?=
+
+idle-power: LAYOUT_THREADS := 1
+idle-power:
+	python3 scripts/idle_power.py --build $(BUILD) --simulate '$(IDLE_POWER_SIM)' \
+	    --power-command '$(IDLE_POWER_COMMAND)' $(IDLE_POWER_OPTIONS)
+
+idle-power-selftest: LAYOUT_THREADS := 1
+idle-power-selftest:
+	IDLE_POWER_COMMAND='$(IDLE_POWER_COMMAND)' BUILD=$(BUILD) \
+	    bash tests/selftest/idle_power.sh $(IDLE_POWER_OPTIONS)
+
+.PHONY: idle-power idle-power-selftest
+
+# ============================================================================
 # Own checks in CI
 # ============================================================================
 
@@ -195,13 +221,13 @@ own-checks:
 	@status=0; \
 	for check in scan_shift:scan-shift xcheck:xcheck equiv:equiv vt_share:vt-share \
 	             utilization:utilization release_final:release-check-final \
-	             flat_timing:flat-timing; do \
+	             flat_timing:flat-timing idle_power:idle-power; do \
 	    key=$${check%%:*}; target=$${check#*:}; \
 	    scripts/pending_gate $$key $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
 
-.PHONY: own-checks clock-report
+.PHONY: own-checks clock-report route-drc
 
 # ============================================================================
 # Everything that CI runs

@@ -59,8 +59,11 @@ supply bumps to every cell and partition pin.
 
 The top's drop is computed with an assumed bump array on M9: VDD and VSS bumps
 of 16 um x 16 um alternate in rows, with each rail's bumps 50 um apart in x and
-y and the two rails offset by 25 um in x. Each bump feeds the M9 straps under
-it. The chip's bump plan must give each rail at least this density over the
+y and the two rails offset by 25 um in x, the first 25 um in from the die's
+corner. Each bump feeds the M9 straps of its rail under it, or the nearest
+one where none lies under it. The feed points are generated from the top's
+final layout into the sign-off configuration (``make bumps``). The chip's bump
+plan must give each rail at least this density over the
 block.
 
 Macro power for the drop analysis is taken as 2.5 mW per ``fakeram_256x64`` and

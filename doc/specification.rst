@@ -436,6 +436,23 @@ literal pins on the east, the descriptor, register, clock and reset pins on
 the west, and the scan pins on the south. The top routes signals on M1 to M7
 and adds M7, M8 and M9 to the grid, with its supply pins on M9.
 
+7.4 Clock trees
+---------------
+
+The partition gate stands at the partition's clock pin, and the four lane
+gates stand in a row beside it at the root of the partition tree. The
+registers and gates that drive each enable are placed within about one
+micron of their gate, and all of these are locked before the tree is built.
+The table SRAMs hang on the register tree, within 5 ps of the registers' mean
+arrival. The partition's timing views give its internal latency as the
+clock tree path of its clock pin (about 320 ps at the slow corner), and the
+top's tree reaches each partition pin that much ahead of its own registers.
+
+``reg_clk`` has 125 registers against 22,000 on ``clk``, so its own tree is
+about 600 ps shorter. Paths join the two trees, so buffers at the root of
+``reg_clk`` delay it until its registers' mean arrival lies within 10 ps of
+``clk``'s.
+
 8 Verification
 ==============
 
@@ -448,3 +465,35 @@ Treeless sections, every rejected field, tree, stream and read errors,
 back-pressure on every port, register access, and each reset alone and both
 together in mid-traffic. The partitions are tested where they stand, by the
 top's testbench.
+
+Beyond the sign-off command, the project's own checks are run on the final
+netlists and layouts of both levels, as the following table lists.
+
+=====================  =======================================================
+Check                  What it holds
+=====================  =======================================================
+Scan shift             A pattern with a marker shifts through all 54 chains
+                       of the top (10 a partition) and leaves each scan
+                       output in order, with the chain's inversion parity
+Reset check            No control output of either level is unknown in any
+                       cycle after reset, in four-state simulation of the
+                       RTL and of the final netlists
+Equivalence            The final netlist of each level equals its RTL with
+                       ``scan_en`` low
+Flat timing            Top and partition netlists linked, each level's
+                       extracted parasitics, both modes, three corners
+Idle power             Standard-cell power in the idle window is at most 15%
+                       of that over the load window of the workload run
+SLVT share             At most 28% of the logic cells
+Utilization            Cells, taps and macros over the core
+Release compliance     No ``fakeram_256x128`` in any netlist, DEF or GDS
+=====================  =======================================================
+
+9 RTL freeze
+============
+
+The RTL is frozen at commit e0e1a52. The last change removed the credit
+assertions of ``huf_fifo``, which fired at time zero of the gate-level
+simulation from a random start, before the reset pipeline had acted. Any
+later RTL change needs a reason from a report, a review finding or a failing
+test, recorded with the change.

@@ -69,6 +69,19 @@ proc save_stage {stage {with_def 0}} {
 }
 
 # ============================================================================
+# Held nets
+# ============================================================================
+
+# Function mode holds scan_en by case analysis, and repair sees no slew on a
+# held net, so its buffer tree is repaired with the case analysis lifted.
+proc repair_held_nets {ports} {
+    global level
+    foreach port $ports { unset_case_analysis [get_ports $port] }
+    repair_design
+    read_sdc constraints/$level.func.sdc
+}
+
+# ============================================================================
 # Regions
 # ============================================================================
 

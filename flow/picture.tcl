@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : layout picture of a placed level
+# picture.tcl : layout picture of a finished level
 # ============================================================================
 
 set build_dir $::env(FLOW_BUILD)
@@ -8,8 +8,7 @@ source $build_dir/macros.tcl
 foreach lef $::env(CELL_LEFS) { read_lef $lef }
 foreach lef $macro_lefs { read_lef $lef }
 foreach lef $::env(BLOCK_LEFS) { read_lef $lef }
-set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_place"}]
-read_def $build_dir/$stage.def
+read_def $build_dir/final/$::env(FLOW_LEVEL).def
 
 # cells and macros only
 save_image -resolution 0.25 \

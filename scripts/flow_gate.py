@@ -7,7 +7,8 @@ import pathlib
 import re
 import sys
 
-STAGES = ["5_route", "4_clock", "3_place", "2_pdn", "1_floorplan"]
+STAGES = ["6_final", "5_repair", "5_route", "4_clock", "3_place", "2_pdn", "1_floorplan"]
+ROUTED = ("5_route", "5_repair", "6_final")
 
 
 def pending_keys(path):
@@ -61,13 +62,17 @@ def main():
         if reached != "2_pdn":
             results.append(("setup", number(values, "setup WNS (ps)", report)))
             results.append(("setup_tns", number(values, "setup TNS (ps)", report)))
-        if reached in ("4_clock", "5_route"):
+        if reached == "4_clock" or reached in ROUTED:
             results.append(("hold", number(values, "hold WNS (ps)", report)))
-        if reached == "5_route":
-            results.append(("drc", -drc_markers(reports / "5_route_drc.rpt")))
+        if reached in ROUTED:
+            drc_report = "6_final_drc.rpt" if reached == "6_final" else "5_route_drc.rpt"
+            results.append(("drc", -drc_markers(reports / drc_report)))
+        if reached == "6_final":
+            wiring = figures(reports / "6_final_wiring.txt") if (reports / "6_final_wiring.txt").exists() else {}
+            results.append(("wiring", -number(wiring, "wiring faults", reports / "6_final_wiring.txt")))
 
         print(f"{level}: reached {reached}")
-        if reached != "5_route":
+        if reached not in ROUTED:
             key = f"flow_{level}_route"
             state = "pending" if key in pending else "FAIL"
             if state == "FAIL":
@@ -80,7 +85,7 @@ def main():
                 state = "pending" if key in pending else "FAIL"
                 if state == "FAIL":
                     misses.append(key)
-            shown = -value if name == "drc" else value
+            shown = -value if name in ("drc", "wiring") else value
             print(f"  {state:8s} {key:32s} {shown}")
 
     if misses:

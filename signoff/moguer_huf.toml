@@ -66,3 +66,38 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+          "m_axi_araddr[4]", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_arlock"]
+reason = "every read is one aligned 32-byte INCR beat, so the low address bits, length, size, burst and lock are fixed by the interface specification"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every register access answers OKAY, as the interface specification states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte offset is not decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[7]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]",
+          "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]",
+          "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]",
+          "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]",
+          "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]",
+          "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "no register has a writable bit there: the register map's reserved bits read as zero and ignore writes"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_rid[2]"]
+reason = "lane j of partition p reads with ID {0, p, j}, and with four lanes j[2] is always zero, so responses are steered by the other ID bits"

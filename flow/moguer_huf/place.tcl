@@ -36,6 +36,7 @@ global_placement -density $place_density -incremental -timing_driven
 buffer_ports
 estimate_parasitics -placement
 repair_design
+repair_held_nets $scan_enable_port
 repair_timing -setup
 join_region_groups
 detailed_placement

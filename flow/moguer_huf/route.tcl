@@ -20,6 +20,8 @@ global_route -congestion_iterations 50 \
     -congestion_report_file $build_dir/reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_held_nets $scan_enable_port
+set_propagated_clock [all_clocks]
 repair_timing -setup -hold -hold_margin $hold_repair_margin
 join_region_groups
 detailed_placement

@@ -85,7 +85,7 @@ set hold_repair_margin  10
 
 set route_adjustment    0.25
 set routed_setup_margin 10
-set routed_hold_margin  10
+set routed_hold_margin  20
 set filler_cells        {}
 foreach flavour {R L SL} {
     foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -1,0 +1,12 @@
+# ============================================================================
+# route_drc.tcl : router's rule check of the final layout
+# ============================================================================
+
+source flow/common.tcl
+
+read_db $build_dir/6_final.odb
+drt::check_drc -output_file $build_dir/reports/6_final_drc.rpt -fixed_pairs off
+set faults [check_wiring]
+set channel [open $build_dir/reports/6_final_wiring.txt w]
+puts $channel [format "%-22s %d" "wiring faults" $faults]
+close $channel
