@@ -36,3 +36,11 @@ Partition credit count              Feeds only an enable already held on
 ==================================  ================================================
 
 Coverage on the same RTL: 99.08% of lines and 97.88% of branches.
+
+Run M2 (commit 1b4972b) added two sections to the small case whose FSE trees
+of 67 and 98 bytes start at byte 31 of a line, and sections to the errors
+case for tree-fit errors before Treeless blocks. The tree store mutant is now
+caught, which gives 26 of 30 over all modules (bar 26) and 16 of 20 in
+control logic (bar 14). The other survivors are those of the table above.
+Coverage rose to 99.23% of lines and 98.10% of branches at the top, and the
+partition reaches 99.44% and 97.66%.

@@ -30,6 +30,14 @@ P4     1bcfc77     moguer_huf       placement       0.0       0.0          --   
 R1     1bcfc77     moguer_huf       detailed route  0.0       0.0          0.0        0         0      82.2%
 R2     1bcfc77     huf_partition    detailed route  0.0       0.0          0.0        0         0      64.3%
 M1     80966b2     moguer_huf       mutants         --        --           --         --        --     25 of 30 all, 16 of 20 control
+F1     508697b     huf_partition    final, GDS      +91.6     0            +11.0      --        0      64.3%, extracted
+SP1    508697b     huf_partition    sign-off        +86.8     0            +10.4      --        0      FAIL: gatesim, record
+T2     508697b     moguer_huf       final, GDS      -34.4     -470.5       -6.5       --        0      82.5%, extracted
+X1-3   scratch     moguer_huf       clock tree      --        --           --         --        --     see record, none kept
+T3     e0e1a52     moguer_huf       final, GDS      +52.7     0            +0.9       --        0      82.2%, extracted
+SP2    e0e1a52     huf_partition    sign-off        +86.8     0            +10.4      --        0      SIGNOFF PASS
+M2     1b4972b     moguer_huf       mutants         --        --           --         --        --     26 of 30 all, 16 of 20 control
+ST1    e0e1a52     moguer_huf       sign-off        --        --           -6.6       --        --     stopped: structure, lvs, slew, hold
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -41,3 +49,7 @@ M1     80966b2     moguer_huf       mutants         --        --           --   
 - ``p4_top_closed.rst``: the fixes that closed the top's placed slack and
   its route.
 - ``m1_mutants.rst``: the first mutant run and its survivors.
+- ``f1_partition_final.rst``: the partition to GDS, its clock gates and
+  its sign-off runs.
+- ``t2_top_clock.rst``: the top on the routed partition's views, its clock
+  trees and the repair on extracted wires.

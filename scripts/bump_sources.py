@@ -12,6 +12,7 @@ RAIL_PITCH = 50.0
 RAIL_OFFSET = 25.0
 FIRST_BUMP = 25.0
 LAYER = "M9"
+POINT_STEP = 2.0
 
 
 def read_straps(path, nets):
@@ -63,27 +64,35 @@ def read_straps(path, nets):
 
 
 def feed_points(bump_x, bump_y, shapes):
-    """Points on the net's straps under the pad, or on the nearest strap."""
-    points = []
+    """Points along the net's straps under the pad, or along the nearest strap.
+
+    The pad touches a strap over its whole width, so the strap is fed at a
+    point every POINT_STEP um across the pad rather than at its centre alone.
+    """
+    steps = int(PAD_SIZE / POINT_STEP)
+    along = [-PAD_SIZE / 2 + index * POINT_STEP for index in range(steps + 1)]
+    under = []
     nearest = None
     for x0, y0, x1, y1 in shapes:
         if y0 == y1:
-            if not min(x0, x1) <= bump_x <= max(x0, x1):
+            low, high = min(x0, x1), max(x0, x1)
+            if not low <= bump_x <= high:
                 continue
             offset = abs(y0 - bump_y)
-            point = (bump_x, y0)
+            line = [(min(max(bump_x + step, low), high), y0) for step in along]
         else:
-            if not min(y0, y1) <= bump_y <= max(y0, y1):
+            low, high = min(y0, y1), max(y0, y1)
+            if not low <= bump_y <= high:
                 continue
             offset = abs(x0 - bump_x)
-            point = (x0, bump_y)
+            line = [(x0, min(max(bump_y + step, low), high)) for step in along]
         if offset <= PAD_SIZE / 2:
-            points.append(point)
+            under.extend(line)
         if nearest is None or offset < nearest[0]:
-            nearest = (offset, point)
-    if not points and nearest is not None:
-        points.append(nearest[1])
-    return points
+            nearest = (offset, line)
+    if not under and nearest is not None:
+        under.extend(nearest[1])
+    return under
 
 
 def main():
