@@ -37,7 +37,14 @@ X1-3   scratch     moguer_huf       clock tree      --        --           --   
 T3     e0e1a52     moguer_huf       final, GDS      +52.7     0            +0.9       --        0      82.2%, extracted
 SP2    e0e1a52     huf_partition    sign-off        +86.8     0            +10.4      --        0      SIGNOFF PASS
 M2     1b4972b     moguer_huf       mutants         --        --           --         --        --     26 of 30 all, 16 of 20 control
-ST1    e0e1a52     moguer_huf       sign-off        --        --           -6.6       --        --     stopped: structure, lvs, slew, hold
+ST1    e0e1a52     moguer_huf       sign-off        >= 0      0            -6.6       --        0      stopped: structure, lvs, slew, hold
+T4     c65ca6a     moguer_huf       final, GDS      +10.5     0            +20.0      --        0      82.2%, extracted
+SP3    c65ca6a     huf_partition    sign-off        +86.8     0            +10.4      --        0      SIGNOFF PASS
+ST2    c65ca6a     moguer_huf       sign-off        +17.2     0            +16.3      --        --     FAIL: ir, clocks, rtl
+I1     c65ca6a     moguer_huf       power, ir       --        --           --         --        --     drop 5.96% VDD, 5.02% VSS
+R3     c65ca6a     moguer_huf       rtl             --        --           --         --        --     retimed list refused
+X4     scratch     moguer_huf       clock repair    -24.3     --           -7.2       --        --     round undone
+O1     c65ca6a     both             own checks      +10.5     0            +10.4      --        --     all pass, idle 13.19%
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -53,3 +60,4 @@ ST1    e0e1a52     moguer_huf       sign-off        --        --           -6.6 
   its sign-off runs.
 - ``t2_top_clock.rst``: the top on the routed partition's views, its clock
   trees and the repair on extracted wires.
+- ``o1_own_checks.rst``: the project's own checks on the final layouts.
