@@ -40,10 +40,12 @@ M2     1b4972b     moguer_huf       mutants         --        --           --   
 ST1    e0e1a52     moguer_huf       sign-off        >= 0      0            -6.6       --        0      stopped: structure, lvs, slew, hold
 T4     c65ca6a     moguer_huf       final, GDS      +10.5     0            +20.0      --        0      82.2%, extracted
 SP3    c65ca6a     huf_partition    sign-off        +86.8     0            +10.4      --        0      SIGNOFF PASS
-ST2    c65ca6a     moguer_huf       sign-off        +17.2     0            +16.3      --        --     FAIL: ir, clocks, rtl
+ST2    c65ca6a     moguer_huf       sign-off        +17.2     0            +16.3      --        0      FAIL: ir, clocks, rtl
 I1     c65ca6a     moguer_huf       power, ir       --        --           --         --        --     drop 5.96% VDD, 5.02% VSS
 R3     c65ca6a     moguer_huf       rtl             --        --           --         --        --     retimed list refused
 X4     scratch     moguer_huf       clock repair    -24.3     --           -7.2       --        --     round undone
+L1     c65ca6a     moguer_huf       levels          --        --           --         --        --     PASS once SP3 had ended
+RC1    c65ca6a     moguer_huf       record          +17.2     --           +16.3      --        --     8 figures recorded
 O1     c65ca6a     both             own checks      +10.5     0            +10.4      --        --     all pass, idle 13.19%
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 

@@ -19,3 +19,11 @@ huf_partition,setup_slack_ns,0.086758
 huf_partition,synth_cells,40108
 huf_partition,timed_endpoints,43880
 huf_partition,wire_length_um,367111
+moguer_huf,cell_area_um2,17502.6
+moguer_huf,core_area_um2,192247
+moguer_huf,die_area_um2,196087
+moguer_huf,hold_slack_ns,0.016251
+moguer_huf,period_ns,0.952
+moguer_huf,setup_slack_ns,0.017243
+moguer_huf,synth_cells,82445
+moguer_huf,wire_length_um,1.60179e+06

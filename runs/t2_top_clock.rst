@@ -87,7 +87,12 @@ slack          hold -6.6 ps at the fast corner,                    routed hold r
                ``m_axi_rdata[91]`` to ``u_fetch.r_data_q[91]``
 =============  ==================================================  ========================================
 
-The second full run (ST2, commit c65ca6a) passed those four. Its misses are
+The second full run (ST2, commit c65ca6a) passed those four, and passed DRC,
+LVS, gate simulation, mutants and sign-off timing (setup +17.2 ps, hold
++16.3 ps). Its levels check failed only because the partition's run SP3 was
+still in progress when ST2 started; run L1 then passed it on the same GDS.
+Its record check found no row for the top, which run RC1 wrote
+(``--record`` with the size, placement, routing and slack checks). Its misses are
 listed in ``signoff/pending`` and in the following table; the excerpt is
 ``runs/signoff/moguer_huf.txt``.
 
