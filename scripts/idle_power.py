@@ -528,7 +528,7 @@ def main():
     # ---- power, one session a level
     top_macros = read_macro_libs(args.build_dir / TOP / "macros.tcl")
     partition_macros = read_macro_libs(args.build_dir / PARTITION / "macros.tcl")
-    block_lib = need(args.build_dir / PARTITION / "views" / f"{PARTITION}_typical.lib")
+    block_lib = need(args.build_dir / PARTITION / "final" / f"{PARTITION}_typical.lib")
     top_runs = [(results / f"top_{name}", saif["top", name], "dut") for name in WINDOWS]
     partition_runs = [(results / f"part{index}_{name}", saif[f"part{index}", name], f"u_partition_{index}")
                       for index in range(PARTITIONS) for name in WINDOWS]
