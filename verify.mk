@@ -230,6 +230,16 @@ own-checks:
 .PHONY: own-checks clock-report route-drc
 
 # ============================================================================
+# Early sign-off of the placed layouts
+# ============================================================================
+
+early-check:
+	signoff run signoff/huf_partition.toml -j $(SIGNOFF_CORES) \
+	    --early $(BUILD)/huf_partition/3_place.def --out $(SIGNOFF_OUT)/huf_partition.early
+	signoff run signoff/moguer_huf.toml -j $(SIGNOFF_CORES) \
+	    --early $(BUILD)/moguer_huf/3_place.def --out $(SIGNOFF_OUT)/moguer_huf.early
+
+# ============================================================================
 # Everything that CI runs
 # ============================================================================
 
