@@ -12,6 +12,10 @@ moguer_huf_EQUIV_NETLIST    ?= $(BUILD)/moguer_huf/final/moguer_huf.v
 huf_partition_EQUIV_CLOCKS  := clk
 moguer_huf_EQUIV_CLOCKS     := clk reg_clk
 
+# Array bits are named as synthesis names them at each level.
+huf_partition_EQUIV_NAMES   := verilog
+moguer_huf_EQUIV_NAMES      := slang
+
 # ============================================================================
 # One proof a level
 # ============================================================================
@@ -29,6 +33,7 @@ equiv-$(1):
 	    --blackbox $$($(1)_BOXES) \
 	    --libs $(SLOW_LIBS) $$(call view_of,$(1),MACRO_LIBS) \
 	    --clocks $$($(1)_EQUIV_CLOCKS) \
+	    --names $$($(1)_EQUIV_NAMES) \
 	    --work $(EQUIV_OUT)/$(1)/equiv \
 	    --report $(EQUIV_OUT)/$(1)/checks/equiv.txt \
 	    --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --memory $(EQUIV_MEMORY_GB)

@@ -46,6 +46,7 @@ def parse_arguments():
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--names", default="verilog")
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -77,7 +78,8 @@ def run(command, cwd, log, timeout):
 def write_reference(args, inputs):
     reference = inputs / "ref.v"
     command = ["gatesyn", "ref", "--top", args.top, "-o", str(reference),
-               "--findings", str(inputs / "ref.findings"), "--remove-port", args.scan_out]
+               "--findings", str(inputs / "ref.findings"), "--remove-port", args.scan_out,
+               "--names", args.names]
     for library in args.libs:
         command += ["--lib", library]
     for box in args.blackbox:

@@ -30,11 +30,19 @@ read_lef {*}$env(SYNTH_LEFS)
 
 set boxes {}
 foreach box $env(SYNTH_BLACKBOXES) { lappend boxes -blackbox $box }
-read_rtl -top $top {*}$boxes {*}$env(SYNTH_RTL)
 
 # Registers keep their names, polarity and count, so that the sign-off RTL
-# checks and the scan swap see every flop of the source.
-set_register_policy keep
+# checks and the scan swap see every flop of the source. A level with a
+# register list numbers the bits of unpacked arrays across the whole array,
+# as the sign-off RTL reader does, and keeps the array rows that it lists.
+set register_list tools/$top.registers
+if {[file exists $register_list]} {
+    read_rtl -top $top -arrays bits {*}$boxes {*}$env(SYNTH_RTL)
+    set_register_policy keep -like $register_list
+} else {
+    read_rtl -top $top {*}$boxes {*}$env(SYNTH_RTL)
+    set_register_policy keep
+}
 set_keep_registers
 set_design_rules -same_polarity
 

@@ -37,4 +37,4 @@ NETLIST_SIM_OPTIONS := -nospecify --threads 2 --build-threads 2
 # $(call prove,JOB)
 prove = $(EQUIV_TOOL) --config $(1)
 
-TOOL_FILES      := tools/tools.mk tools/synth.tcl
+TOOL_FILES      := tools/tools.mk tools/synth.tcl $(wildcard tools/*.registers)
