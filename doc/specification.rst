@@ -436,6 +436,26 @@ literal pins on the east, the descriptor, register, clock and reset pins on
 the west, and the scan pins on the south. The top routes signals on M1 to M7
 and adds M7, M8 and M9 to the grid, with its supply pins on M9.
 
+The top's grid is given in the following table. Each partition draws about
+97 mW, or 138 mA at 0.7 V, through its M6 supply pins, so the top's straps
+over a partition carry about 3.3 W/mm2. M8 and M9 carry nothing but supply,
+so they take the widest straps that the rules allow at a 6.48 um pitch, and
+each 16 um bump lands on two or three straps of its rail. M7 is also the top
+signal layer, where its straps take 20% of the tracks; at a 5.4 um pitch
+every partition pin is joined to the mesh every 5.4 um along its length.
+
+=====  ============  ===========  ==============  =========================
+Layer  Width (um)    Pitch (um)   Direction       Joined to
+=====  ============  ===========  ==============  =========================
+M1     0.018         0.54         rails           M2 along the rails
+M2     0.018         0.54         rails           M5
+M5     0.12          2.16         vertical        M6
+M6     0.288         4.32         horizontal      M7, partition pins on M6
+M7     0.544         5.4          vertical        M8
+M8     1.8           6.48         horizontal      M9
+M9     1.8           6.48         vertical        bumps
+=====  ============  ===========  ==============  =========================
+
 7.4 Clock trees
 ---------------
 
@@ -447,6 +467,11 @@ The table SRAMs hang on the register tree, within 5 ps of the registers' mean
 arrival. The partition's timing views give its internal latency as the
 clock tree path of its clock pin (about 320 ps at the slow corner), and the
 top's tree reaches each partition pin that much ahead of its own registers.
+
+The north band is a fence for the read data and address registers, which
+keeps the tree's buffers out of it. A leaf buffer whose registers all stand
+in the band is moved to their centre and joins the band's group before it
+is legalized, so the leaves of the band stay short.
 
 ``reg_clk`` has 125 registers against 22,000 on ``clk``, so its own tree is
 about 600 ps shorter. Paths join the two trees, so buffers at the root of

@@ -22,6 +22,41 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -max_skew  $clock_max_skew
 
+# The band's fence keeps the tree's buffers out, so the leaves of the read
+# data registers were driven from the band's ends over 80 to 100 um of wire.
+# A leaf buffer whose registers all stand in a fenced group moves to their
+# centre and joins the group.
+proc hold_leaves_in_groups {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] } else { lappend sinks [$term getInst] }
+        }
+        if {$driver eq "" || [llength $sinks] == 0 || [$driver getGroup] ne "NULL"} continue
+        set group [[lindex $sinks 0] getGroup]
+        if {$group eq "NULL"} continue
+        set x 0
+        set y 0
+        foreach sink $sinks {
+            if {[$sink getGroup] ne $group} { set group "NULL"; break }
+            set box [$sink getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {$group eq "NULL"} continue
+        $driver setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+        $group addInst $driver
+        incr moved
+    }
+    puts "regions: $moved leaf buffers moved to their registers in a fenced group"
+}
+
+hold_leaves_in_groups
+
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again now.
 set ::clock_tree_built 1

@@ -49,13 +49,13 @@ set m6_spacing          0.096
 set m6_pitch            4.32
 set m7_width            0.544
 set m7_spacing          0.128
-set m7_pitch            10.8
-set m8_width            1.6
-set m8_spacing          1.0
-set m8_pitch            21.6
-set m9_width            1.6
-set m9_spacing          1.0
-set m9_pitch            21.6
+set m7_pitch            5.4
+set m8_width            1.8
+set m8_spacing          1.44
+set m8_pitch            6.48
+set m9_width            1.8
+set m9_spacing          1.44
+set m9_pitch            6.48
 
 # ============================================================================
 # Placement
