@@ -240,6 +240,21 @@ early-check:
 	    --early $(BUILD)/moguer_huf/3_place.def --out $(SIGNOFF_OUT)/moguer_huf.early
 
 # ============================================================================
+# Full sign-off, outside CI
+# ============================================================================
+
+# Both levels from RTL to their hand-off views, the partition's run before
+# the top's, since the top takes the partition's power from that run, and
+# then the own checks.
+signoff:
+	$(MAKE) handoff-huf_partition handoff-moguer_huf
+	signoff run signoff/huf_partition.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/moguer_huf.toml -j $(SIGNOFF_CORES)
+	$(MAKE) own-checks
+
+.PHONY: signoff
+
+# ============================================================================
 # Everything that CI runs
 # ============================================================================
 
