@@ -47,6 +47,15 @@ X4     scratch     moguer_huf       clock repair    -24.3     --           -7.2 
 L1     c65ca6a     moguer_huf       levels          --        --           --         --        --     PASS once SP3 had ended
 RC1    c65ca6a     moguer_huf       record          +17.2     --           +16.3      --        --     8 figures recorded
 O1     c65ca6a     both             own checks      +10.5     0            +10.4      --        --     all pass, idle 13.19%
+SP4    5cc3326     huf_partition    sign-off        +86.8     0            +10.4      --        0      SIGNOFF PASS, new machine
+I2     5cc3326     moguer_huf       power, ir       --        --           --         --        --     drop 5.96% VDD, 5.02% VSS
+T5     scratch     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      M8/M9 grid, leaf move, 82.9%
+I3     scratch     moguer_huf       power, ir       --        --           --         --        --     drop 2.75% VDD, 2.38% VSS
+T6     c58cd50     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      82.9%, 290,296 instances
+I4     c58cd50     moguer_huf       power, ir       --        --           --         --        --     drop 1.78% VDD, 1.62% VSS
+O2     c58cd50     both             own checks      +10.5     0            +10.4      --        --     all pass, idle 13.22%
+ST3    c58cd50     moguer_huf       sign-off        +16.8     0            +16.9      --        0      SIGNOFF PASS, drop 1.78%
+C2     c58cd50     both             CI run          --        --           --         --        0      pass, clean clone, GDS as ST3
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -63,3 +72,5 @@ O1     c65ca6a     both             own checks      +10.5     0            +10.4
 - ``t2_top_clock.rst``: the top on the routed partition's views, its clock
   trees and the repair on extracted wires.
 - ``o1_own_checks.rst``: the project's own checks on the final layouts.
+- ``i2_top_drop.rst``: the top's drop, its north-band clock leaves and the
+  register pairing of the table builder.
