@@ -382,6 +382,16 @@ Address  Window shift by up to 11 bits, 11-bit index, wire to the          480 p
 7 Sizing and floorplan
 ======================
 
+The outline was frozen with the RTL, and the sign-off limits hold it as a
+goal on each level's die area, as the following table gives.
+
+=================  ==================  ===========  ============
+Level              Die (um)            Limit (um2)  Layout (um2)
+=================  ==================  ===========  ============
+``huf_partition``  172.26 x 172.26     29,700       29,674
+``moguer_huf``     388.37 x 504.90     196,100      196,087
+=================  ==================  ===========  ============
+
 7.1 Lane count
 --------------
 
