@@ -121,19 +121,19 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.stamp
 	$$(call run_stage,$(1),place)
 
 $(BUILD)/$(1)/4_clock.stamp: FORCE $(BUILD)/$(1)/3_place.odb
-	$$(call stamp,$(BUILD)/$(1)/3_place.odb $(STAGE_FILES) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc $$(call block_libs,$(1)) $$(call block_fast,$(1)),$(SLOW_LIBS) $(FAST_LIBS))
+	$$(call stamp,$(BUILD)/$(1)/3_place.odb $(STAGE_FILES) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc $$(call block_libs,$(1)) $$(call block_fast,$(1)),$(SLOW_LIBS) $(FAST_LIBS) $(HOLD_REPAIR))
 
 $(BUILD)/$(1)/4_clock.odb: $(BUILD)/$(1)/4_clock.stamp
 	$$(call run_stage,$(1),clock)
 
 $(BUILD)/$(1)/5_route.stamp: FORCE $(BUILD)/$(1)/4_clock.odb
-	$$(call stamp,$(BUILD)/$(1)/4_clock.odb $(STAGE_FILES) flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc $$(call block_libs,$(1)) $$(call block_fast,$(1)),$(SLOW_LIBS) $(FAST_LIBS))
+	$$(call stamp,$(BUILD)/$(1)/4_clock.odb $(STAGE_FILES) flow/$(1)/setup.tcl flow/$(1)/route.tcl constraints/$(1).func.sdc $$(call block_libs,$(1)) $$(call block_fast,$(1)),$(SLOW_LIBS) $(FAST_LIBS) $(HOLD_REPAIR))
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.stamp
 	$$(call run_stage,$(1),route)
 
 $(BUILD)/$(1)/5_repair.stamp: FORCE $(BUILD)/$(1)/5_route.odb
-	$$(call stamp,$(BUILD)/$(1)/5_route.odb $(STAGE_FILES) flow/$(1)/setup.tcl flow/repair.tcl constraints/$(1).func.sdc $$(call block_libs,$(1)) $$(call block_fast,$(1)),$(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE_CELLS))
+	$$(call stamp,$(BUILD)/$(1)/5_route.odb $(STAGE_FILES) flow/$(1)/setup.tcl flow/repair.tcl constraints/$(1).func.sdc $$(call block_libs,$(1)) $$(call block_fast,$(1)),$(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE_CELLS) $(HOLD_REPAIR))
 
 $(BUILD)/$(1)/5_repair.odb: $(BUILD)/$(1)/5_repair.stamp
 	$$(call run_stage,$(1),repair,flow/repair.tcl)

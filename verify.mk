@@ -213,6 +213,30 @@ idle-power-selftest:
 .PHONY: idle-power idle-power-selftest
 
 # ============================================================================
+# Hold census of the top
+# ============================================================================
+
+# Hold misses and hold buffers of a routed top by path class, at one corner
+# and mode. The defaults read this build's final layout at the fast corner.
+CENSUS_DB       ?= $(BUILD)/moguer_huf/6_final.odb
+CENSUS_SPEF     ?= $(BUILD)/moguer_huf/final/moguer_huf.spef
+CENSUS_CORNER   ?= fast
+CENSUS_MODE     ?= func
+CENSUS_MARGIN   ?= 20
+CENSUS_REPORT   ?= $(BUILD)/moguer_huf/reports/hold_census_$(CENSUS_MODE)_$(CENSUS_CORNER).txt
+
+hold-census:
+	@mkdir -p $(dir $(CENSUS_REPORT))
+	@FLOW_LEVEL=moguer_huf FLOW_BUILD=$(BUILD)/moguer_huf \
+	BLOCK_LEFS="$(call block_lefs,moguer_huf)" BLOCK_LIBS="$(call block_libs,moguer_huf)" \
+	CENSUS_DB=$(CENSUS_DB) CENSUS_SPEF=$(CENSUS_SPEF) CENSUS_CORNER=$(CENSUS_CORNER) \
+	CENSUS_MODE=$(CENSUS_MODE) CENSUS_MARGIN=$(CENSUS_MARGIN) CENSUS_REPORT=$(CENSUS_REPORT) \
+	$(call layout,scripts/hold_census.tcl,$(basename $(CENSUS_REPORT)).log)
+	@cat $(CENSUS_REPORT)
+
+.PHONY: hold-census
+
+# ============================================================================
 # Own checks in CI
 # ============================================================================
 

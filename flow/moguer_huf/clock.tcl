@@ -115,7 +115,11 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -hold_margin $hold_repair_margin
+if {$hold_repair} {
+    repair_timing -setup -hold -hold_margin $hold_repair_margin
+} else {
+    repair_timing -setup
+}
 join_region_groups
 detailed_placement
 check_placement

@@ -22,7 +22,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_held_nets $scan_enable_port
 set_propagated_clock [all_clocks]
-repair_timing -setup -hold -hold_margin $hold_repair_margin
+if {$hold_repair} {
+    repair_timing -setup -hold -hold_margin $hold_repair_margin
+} else {
+    repair_timing -setup
+}
 join_region_groups
 detailed_placement
 global_route -end_incremental

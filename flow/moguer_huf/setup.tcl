@@ -79,6 +79,11 @@ set clock_max_skew      30
 set clock_delay_buffer  BUFx4_ASAP7_75t_R
 set hold_repair_margin  10
 
+# Hold repair runs at the tree, at global route and on extracted wires.
+# HOLD_REPAIR=0 in the environment leaves it out at all three, so that the
+# unrepaired misses can be counted; setup repair stays.
+set hold_repair         [expr {[info exists ::env(HOLD_REPAIR)] ? $::env(HOLD_REPAIR) : 1}]
+
 # ============================================================================
 # Routing
 # ============================================================================
