@@ -190,6 +190,39 @@ flat-timing-selftest:
 .PHONY: flat-timing flat-timing-session flat-timing-selftest
 
 # ============================================================================
+# Hand-off views against the level's own timing
+# ============================================================================
+
+# scripts/view_check.py compares each level's LEF with its final DEF and its
+# Liberty views with port timing that view-check-session measures, one
+# session a corner. The reports go under VIEW_REPORTS, so that a signed-off
+# build can be read in place.
+VIEW_REPORTS    ?= $(BUILD)
+VIEW_MAKE       ?= $(MAKE)
+
+define view_check_rule
+view-check-$(1):
+	python3 scripts/view_check.py --level $(1) --build $(BUILD) --out $(VIEW_REPORTS)/$(1)/checks \
+	    --make "$(VIEW_MAKE)" $(VIEW_CHECK_OPTIONS)
+
+.PHONY: view-check-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call view_check_rule,$(level))))
+
+view-check: $(foreach level,$(LEVELS),view-check-$(level))
+
+view-check-session: LAYOUT_THREADS := 2
+view-check-session:
+	@mkdir -p $(VIEW_SESSION_REPORTS)
+	@$(call layout,scripts/view_timing.tcl,$(VIEW_SESSION_REPORTS)/session.log)
+
+view-check-selftest:
+	VIEW_MAKE="$(VIEW_MAKE)" bash tests/selftest/view_check.sh $(BUILD)
+
+.PHONY: view-check view-check-session view-check-selftest
+
+# ============================================================================
 # Idle power
 # ============================================================================
 
@@ -221,7 +254,7 @@ own-checks:
 	@status=0; \
 	for check in scan_shift:scan-shift xcheck:xcheck equiv:equiv vt_share:vt-share \
 	             utilization:utilization release_final:release-check-final \
-	             flat_timing:flat-timing idle_power:idle-power; do \
+	             flat_timing:flat-timing idle_power:idle-power view_check:view-check; do \
 	    key=$${check%%:*}; target=$${check#*:}; \
 	    scripts/pending_gate $$key $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
