@@ -558,7 +558,8 @@ def run_session(arguments, corner, folder):
 
 def read_session(arguments, corner, folder, errors):
     table = folder / "ports.tsv"
-    session = {"inputs": {}, "outputs": {}, "clocks": {}, "blocks": {}, "crossings": {}, "scan": None, "scan_tree": None}
+    session = {"inputs": {}, "outputs": {}, "clocks": {}, "blocks": {}, "crossings": {}, "scan": None, "scan_tree": None,
+               "scan_block": None}
     if not table.is_file():
         errors.append(f"no session table {table}")
         return session
@@ -578,7 +579,9 @@ def read_session(arguments, corner, folder, errors):
                          "hold": figure(words[9]), "hold_source": figure(words[10]),
                          "slews": {"rise": float(words[12]), "fall": float(words[13])}}
             if reading == "scan":
-                session["scan"] = entry
+                if entry["clock"]:
+                    session["scan"] = session["scan"] or {}
+                    session["scan"][entry["clock"]] = entry
             else:
                 session["inputs"].setdefault(reading, {}).setdefault(port, []).append(entry)
         elif kind == "output":
@@ -603,6 +606,8 @@ def read_session(arguments, corner, folder, errors):
                 {"pin": pin, "early": float(words[5]), "late": float(words[6]), "slew": float(words[7])})
         elif kind == "crossing":
             session["crossings"][(words[1], words[2], words[3])] = (figure(words[4]), figure(words[5]))
+        elif kind == "scan_block":
+            session["scan_block"] = {"pins": int(words[2]), "early": float(words[3]), "late": float(words[4])}
         elif kind == "scan_tree":
             if words[2] != "0":
                 session["scan_tree"] = {"sinks": int(words[2]), "early": float(words[3]),
@@ -834,6 +839,9 @@ def main():
     if sessions and all(corner in sessions for corner in arguments.corners):
         lines += clock_lines(sessions, arguments.corners)
         lines += effect_lines(sessions, arguments.corners, derates)
+        arguments.out.mkdir(parents=True, exist_ok=True)
+        (arguments.out / "view_check_clocks.rst").write_text(
+            rst_tables(clock_tables(sessions, arguments.corners), arguments.level))
 
     failures = problems + abstract_failures + timing_failures
     for failure in failures[:200]:
@@ -853,42 +861,88 @@ def main():
     return 0 if not failures else 1
 
 
-# Clock insertion and crossings, as measured with the sign-off constraints
-def clock_lines(sessions, corners):
-    lines = ["Clock insertion from the clock port pin, sign-off reading (ps)"]
+# Clock insertion and crossings, as measured with the sign-off constraints.
+# Each list of rows is printed in the report and written as reStructuredText
+# tables for the integration notes.
+def clock_tables(sessions, corners):
+    tables = []
     rows = []
     for corner in corners:
         for (clock, edge), entry in sorted(sessions[corner]["clocks"].get("signoff", {}).items()):
             if edge != "rise":
                 continue
-            rows.append([corner, clock, entry["port"], str(entry["sinks"]), f"{entry['early']:.1f}",
-                         f"{entry['mean'] - (entry['driver_early'] + entry['driver_late']) / 2:.1f}",
-                         f"{entry['late']:.1f}", f"{entry['slew']:.1f}",
-                         f"{entry['driver_early']:.1f}/{entry['driver_late']:.1f}"])
-    lines += table(["corner", "clock", "port", "registers", "earliest", "mean", "latest", "port slew", "driver delay"], rows)
-    lines.append("")
+            driver = (entry["driver_early"] + entry["driver_late"]) / 2
+            partition = "-"
+            if "block_pin_early" in entry:
+                partition = (f"{entry['block_pin_early'] - entry['driver_early']:.1f} to "
+                             f"{entry['block_pin_late'] - entry['driver_late']:.1f}")
+            rows.append([corner, clock, str(entry["sinks"]), f"{entry['early']:.1f}", f"{entry['mean'] - driver:.1f}",
+                         f"{entry['late']:.1f}", partition, f"{entry['slew']:.1f}",
+                         f"{entry['driver_early']:.1f} / {entry['driver_late']:.1f}"])
+    tables.append(("Clock insertion from the clock pin at the rising edge (ps)",
+                   ["Corner", "Clock", "Registers", "Earliest", "Mean", "Latest", "Partition pins",
+                    "Pin slew", "Driver (taken off)"], rows))
+
     rows = []
     for corner in corners:
-        for (reading, launch, capture), (setup, hold) in sorted(sessions[corner]["crossings"].items()):
-            if reading == "signoff":
-                rows.append([corner, launch, capture, "-" if setup is None else f"{setup:.1f}",
-                             "-" if hold is None else f"{hold:.1f}"])
+        crossings = {key[1:]: value for key, value in sessions[corner]["crossings"].items() if key[0] == "signoff"}
+        clocks = {clock: entry for (clock, edge), entry in sessions[corner]["clocks"].get("signoff", {}).items()
+                  if edge == "rise"}
+        if ("clk", "reg_clk") not in crossings or ("reg_clk", "clk") not in crossings:
+            continue
+        fast, slow = clocks["clk"], clocks["reg_clk"]
+        forward, back = crossings[("clk", "reg_clk")], crossings[("reg_clk", "clk")]
+        if None in forward + back:
+            continue
+        # reg_clk later than clk at the pins closes the forward hold and the
+        # backward setup; earlier closes the other two.
+        latest = min(forward[1] + slow["driver_late"] - fast["driver_early"],
+                     back[0] + slow["driver_late"] - fast["driver_early"])
+        earliest = max(-forward[0] + slow["driver_early"] - fast["driver_late"],
+                       -back[1] + slow["driver_early"] - fast["driver_late"])
+        rows.append([corner, f"{forward[0]:.1f}", f"{forward[1]:.1f}", f"{back[0]:.1f}", f"{back[1]:.1f}",
+                     f"{earliest:.1f}", f"+{latest:.1f}"])
     if rows:
-        lines.append("Register paths between the clocks, worst slack (ps)")
-        lines += table(["corner", "launch", "capture", "setup", "hold"], rows)
-        lines.append("")
+        tables.append(("Paths between the clocks: worst slack and the skew of reg_clk against clk at the pins that they allow (ps)",
+                       ["Corner", "clk to reg_clk setup", "clk to reg_clk hold", "reg_clk to clk setup",
+                        "reg_clk to clk hold", "reg_clk earliest", "reg_clk latest"], rows))
+
     rows = []
     for corner in corners:
         scan = sessions[corner]["scan"]
         tree = sessions[corner]["scan_tree"]
-        if scan and tree and scan.get("clock"):
+        if not scan or not tree:
+            continue
+        block = sessions[corner]["scan_block"]
+        partition = f"{block['early']:.1f} to {block['late']:.1f}" if block else "-"
+        for clock, entry in sorted(scan.items()):
             rows.append([corner, str(tree["sinks"]), f"{tree['early']:.1f}", f"{tree['late']:.1f}",
-                         f"{tree['slew']:.1f}", f"{scan['setup']:.1f}", f"{scan['hold']:.1f}"])
+                         f"{tree['slew']:.1f}", partition, clock, f"{entry['setup']:.1f}", f"{entry['hold']:.1f}"])
     if rows:
-        lines.append("Scan enable tree, from the port pin (ps)")
-        lines += table(["corner", "sinks", "earliest", "latest", "worst slew", "setup at clk", "hold at clk"], rows)
+        tables.append(("Scan enable tree from the scan_en pin, and its setup and hold requirement at each clock pin (ps)",
+                       ["Corner", "Enable pins", "Earliest", "Latest", "Worst slew", "Partition pins", "Clock",
+                        "Setup", "Hold"], rows))
+    return tables
+
+
+def clock_lines(sessions, corners):
+    lines = []
+    for title, header, rows in clock_tables(sessions, corners):
+        lines.append(title)
+        lines += table(header, rows)
         lines.append("")
     return lines
+
+
+def rst_tables(tables, level):
+    lines = [f".. Generated by scripts/view_check.py for {level}: clock and scan enable figures.", ""]
+    for title, header, rows in tables:
+        widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+        rule = "  ".join("=" * width for width in widths)
+        lines += [title, "", rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+        lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+        lines += [rule, ""]
+    return "\n".join(lines)
 
 
 # The terms that the comparison takes off the sign-off reading

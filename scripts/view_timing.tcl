@@ -148,14 +148,16 @@ proc clock_path_delay {path_end} {
 
 # Worst setup and hold requirement of an input at each capturing clock, as
 # a timing view holds them: data from the port pin, less the capture clock's
-# latency, plus the register's own check.
+# latency, plus the register's own check. Path arrivals leave out the edge
+# offset of a launch on another clock.
 proc measure_input {reading port} {
     set ends [find_timing_paths -from $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1]
     set found {}
     foreach path_end $ends {
         if {![$path_end is_check]} continue
         set clock [get_name [$path_end target_clk]]
-        set data [expr {[$path_end data_arrival_time] - [[[$path_end path] start_path] arrival]}]
+        set path [$path_end path]
+        set data [expr {[$path arrival] - [[$path start_path] arrival]}]
         set latency [clock_path_delay $path_end]
         set source_latency [$path_end target_clk_delay]
         if {[$path_end check_role] eq "setup"} {
@@ -191,8 +193,9 @@ proc measure_input {reading port} {
     }
 }
 
-# Latest and earliest clock-to-output delay from the clock port pin. Every
-# clock launches on its rising edge at time 0.
+# Latest and earliest clock-to-output delay from the clock port pin. Path
+# arrivals count from the launching edge, and every clock launches on its
+# rising edge.
 proc measure_output {reading port} {
     set ends [find_timing_paths -to $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1]
     set found {}
@@ -203,7 +206,7 @@ proc measure_output {reading port} {
         set kind [expr {[$path_end min_max] eq "max" ? "late" : "early"}]
         set driver 0.0
         if {[dict exists $::clock_drivers $clock $kind]} { set driver [dict get $::clock_drivers $clock $kind] }
-        dict set found $clock $kind [expr {[$path_end data_arrival_time] - $driver}]
+        dict set found $clock $kind [expr {[[$path_end path] arrival] - $driver}]
     }
     set name [get_full_name $port]
     if {![dict size $found]} {
@@ -278,7 +281,7 @@ record runtime_s [format %.1f [expr {([clock milliseconds] - $start_ms) / 1000.0
 if {[llength [get_ports -quiet scan_en]]} {
     set scan_enable [get_ports scan_en]
     unset_case_analysis $scan_enable
-    if {[get_property $scan_enable arrival_max_rise] eq ""} {
+    if {![llength [get_property $scan_enable clock_domains]]} {
         set_input_delay 0 -clock [lindex [all_clocks] 0] $scan_enable
     }
     measure_input scan $scan_enable
@@ -296,6 +299,20 @@ if {[llength [get_ports -quiet scan_en]]} {
         lappend early [expr {min($low, [get_property $pin arrival_min_fall]) - $port_early}]
         lappend late [expr {max($high, [get_property $pin arrival_max_fall]) - $port_late}]
         lappend slews [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    set pins {}
+    foreach cell [get_cells -quiet -filter "ref_name == $::block" *] {
+        lappend pins {*}[get_pins -quiet [get_full_name $cell]/scan_en]
+    }
+    if {[llength $pins]} {
+        set low {}
+        set high {}
+        foreach pin $pins {
+            lappend low [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall]) - $port_early}]
+            lappend high [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) - $port_late}]
+        }
+        record scan_block scan [llength $pins] [format %.3f [tcl::mathfunc::min {*}$low]] \
+            [format %.3f [tcl::mathfunc::max {*}$high]]
     }
     set row [list scan_tree scan [llength $early]]
     if {[llength $early]} {
