@@ -522,6 +522,8 @@ Idle power             Standard-cell power in the idle window is at most 15%
 SLVT share             At most 28% of the logic cells
 Utilization            Cells, taps and macros over the core
 Release compliance     No ``fakeram_256x128`` in any netlist, DEF or GDS
+Hand-off views         LEF pins equal to the final DEF's, and Liberty arcs
+                       within 5 ps of the level's own timing at three corners
 =====================  =======================================================
 
 9 RTL freeze
