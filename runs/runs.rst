@@ -56,6 +56,7 @@ I4     c58cd50     moguer_huf       power, ir       --        --           --   
 O2     c58cd50     both             own checks      +10.5     0            +10.4      --        --     all pass, idle 13.22%
 ST3    c58cd50     moguer_huf       sign-off        +16.8     0            +16.9      --        0      SIGNOFF PASS, drop 1.78%
 C2     c58cd50     both             CI run          --        --           --         --        0      pass, clean clone, GDS as ST3
+V1     8e737be     both             view check      --        --           --         --        --     PASS on the ST3 build, worst 3.1 ps of 5
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -74,3 +75,6 @@ C2     c58cd50     both             CI run          --        --           --   
 - ``o1_own_checks.rst``: the project's own checks on the final layouts.
 - ``i2_top_drop.rst``: the top's drop, its north-band clock leaves and the
   register pairing of the table builder.
+
+Run V1 is the view check on the build that ST3 signed off, read in place; its
+figures and tolerance are in the Chip Integration Notes, section 9.

@@ -157,8 +157,6 @@ def read_def_pins(path):
                     die = (min(xs), min(ys), max(xs), max(ys))
                 elif line.startswith("PINS"):
                     inside = True
-                elif line.startswith("COMPONENTS") and die is not None:
-                    pass
             elif line.startswith("END PINS"):
                 break
             else:
@@ -864,9 +862,8 @@ def main():
 
 
 # Clock insertion, crossings and port timing, as measured with the sign-off
-# constraints.
-# Each list of rows is printed in the report and written as reStructuredText
-# tables for the integration notes.
+# constraints. Each table is printed in the report and written as
+# reStructuredText for the integration notes.
 def figure_tables(sessions, corners):
     tables = []
     rows = []
