@@ -368,6 +368,9 @@ The ``BUFx4_ASAP7_75t_R`` that the constraints put on ``clk``   43.2 ps slew, 17
 is weak for its 8.6 fF, and a stronger driver changes the       (slow)
 figures of section 2
 ``reg_clk`` may lag ``clk`` only a little at the pins           21.0 ps (section 2.3)           ST3 build
+The mean of ``reg_clk``'s registers lies later than that of     42.7 ps slow, 15.7 ps typical,  ST3 build
+``clk``'s by more than the specification's 10 ps at the slow    1.5 ps fast
+and typical corners
 Clock-to-output arcs count the pin's own capacitance on their   Up to 12.6 ps early at slow     ST3 build
 load axis, so a timer that leaves it out reads them early       (``m_axi_arid[3]``)
 With ideal clocks the timer takes the clock tree path off the   About 345 ps at slow            SP4 build
