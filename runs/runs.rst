@@ -57,6 +57,7 @@ O2     c58cd50     both             own checks      +10.5     0            +10.4
 ST3    c58cd50     moguer_huf       sign-off        +16.8     0            +16.9      --        0      SIGNOFF PASS, drop 1.78%
 C2     c58cd50     both             CI run          --        --           --         --        0      pass, clean clone, GDS as ST3
 H1     75f5d91     moguer_huf       final, no hold  0.0       0.0          -72.0      --        --     81.9%, 7,846 hold ends under 20 ps
+V1     8e737be     both             view check      --        --           --         --        --     PASS on the ST3 build, worst 3.1 ps of 5
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -77,3 +78,6 @@ H1     75f5d91     moguer_huf       final, no hold  0.0       0.0          -72.0
   register pairing of the table builder.
 - ``h1_hold_census.rst``: the top's hold misses and hold buffers by path
   class, with and without hold repair.
+
+Run V1 is the view check on the build that ST3 signed off, read in place; its
+figures and tolerance are in the Chip Integration Notes, section 9.
