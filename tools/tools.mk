@@ -38,3 +38,10 @@ NETLIST_SIM_OPTIONS := -nospecify --threads 2 --build-threads 2
 prove = $(EQUIV_TOOL) --config $(1)
 
 TOOL_FILES      := tools/tools.mk tools/synth.tcl $(wildcard tools/*.registers)
+
+# ============================================================================
+# Versions
+# ============================================================================
+
+# One line a tool, for the release manifest
+tool_versions = for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do $$tool --version || exit 1; done
