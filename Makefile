@@ -258,3 +258,4 @@ FORCE:
 .PHONY: macros synth place check pictures views gds handoff view-stage bumps release-check clean FORCE
 include tools/equiv.mk
 include verify.mk
+include release.mk

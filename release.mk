@@ -1,0 +1,38 @@
+# ============================================================================
+# release.mk : release flow and package of both levels
+# ============================================================================
+
+# The package always lands in this checkout's build/, also when BUILD points
+# at another build, so that a build that is read is never written.
+RELEASE_DIR     ?= build/release
+RELEASE_BARS    ?=
+
+huf_partition_RELEASE_CHECKS := equiv release_check scan_shift utilization vt_share xcheck_rtl xcheck_netlist
+moguer_huf_RELEASE_CHECKS    := $(huf_partition_RELEASE_CHECKS) flat_timing idle_power
+
+release_options = $(foreach level,$(LEVELS),--level $(level) \
+                      $(foreach check,$($(level)_RELEASE_CHECKS),--check $(level):$(check)) \
+                      $(foreach cell,$($(level)_BLOCKS) $(call view_of,$(level),MACRO_NAMES),--cell $(level):$(cell)))
+
+# The cells that each GDS must place come from the build's macro lists.
+define release_macro_lists
+	@for level in $(LEVELS); do \
+	    test -f $(BUILD)/$$level/macros.mk || { echo "release: FAIL, $(BUILD)/$$level/macros.mk is missing"; exit 1; }; \
+	done
+endef
+
+# ============================================================================
+# Package of an existing build, and its check
+# ============================================================================
+
+release-package:
+	$(release_macro_lists)
+	$(PYTHON) scripts/release_package.py assemble --build $(BUILD) --out $(RELEASE_DIR) \
+	    $(release_options) --versions '$(tool_versions)'
+
+release-verify:
+	$(release_macro_lists)
+	$(PYTHON) scripts/release_package.py verify $(RELEASE_DIR) $(release_options) \
+	    --record runs/signoff.csv --configs signoff $(if $(RELEASE_BARS),--release-bars)
+
+.PHONY: release-package release-verify
