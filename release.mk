@@ -6,6 +6,7 @@
 # at another build, so that a build that is read is never written.
 RELEASE_DIR     ?= build/release
 RELEASE_BARS    ?=
+RELEASE_TARGETS ?= handoff-huf_partition handoff-moguer_huf
 
 huf_partition_RELEASE_CHECKS := equiv release_check scan_shift utilization vt_share xcheck_rtl xcheck_netlist
 moguer_huf_RELEASE_CHECKS    := $(huf_partition_RELEASE_CHECKS) flat_timing idle_power
@@ -22,6 +23,15 @@ define release_macro_lists
 endef
 
 # ============================================================================
+# Whole release, from a clean checkout
+# ============================================================================
+
+release:
+	$(if $(filter build,$(BUILD)),,$(error make release builds in build/, not in $(BUILD)))
+	RELEASE_DIR=$(RELEASE_DIR) RELEASE_TARGETS='$(RELEASE_TARGETS)' SIGNOFF_CORES=$(SIGNOFF_CORES) \
+	    scripts/release
+
+# ============================================================================
 # Package of an existing build, and its check
 # ============================================================================
 
@@ -35,4 +45,4 @@ release-verify:
 	$(PYTHON) scripts/release_package.py verify $(RELEASE_DIR) $(release_options) \
 	    --record runs/signoff.csv --configs signoff $(if $(RELEASE_BARS),--release-bars)
 
-.PHONY: release-package release-verify
+.PHONY: release release-package release-verify
