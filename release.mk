@@ -45,4 +45,13 @@ release-verify:
 	$(PYTHON) scripts/release_package.py verify $(RELEASE_DIR) $(release_options) \
 	    --record runs/signoff.csv --configs signoff $(if $(RELEASE_BARS),--release-bars)
 
-.PHONY: release release-package release-verify
+# ============================================================================
+# Self-test on small made-up packages
+# ============================================================================
+
+release-selftest:
+	$(PYTHON) tests/release/selftest.py
+
+ci: release-selftest
+
+.PHONY: release release-package release-verify release-selftest
