@@ -46,6 +46,7 @@ huf_partition_BOXES     :=
 huf_partition_BLOCKS    :=
 moguer_huf_BOXES        := huf_partition
 moguer_huf_BLOCKS       := huf_partition
+moguer_huf_CLOCK_FILES  := flow/scan_order.tcl
 
 block_lefs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/final/$(block).lef)
 block_libs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/final/$(block)_slow.lib)
@@ -121,7 +122,7 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.stamp
 	$$(call run_stage,$(1),place)
 
 $(BUILD)/$(1)/4_clock.stamp: FORCE $(BUILD)/$(1)/3_place.odb
-	$$(call stamp,$(BUILD)/$(1)/3_place.odb $(STAGE_FILES) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc $$(call block_libs,$(1)) $$(call block_fast,$(1)),$(SLOW_LIBS) $(FAST_LIBS) $(HOLD_REPAIR))
+	$$(call stamp,$(BUILD)/$(1)/3_place.odb $(STAGE_FILES) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$($(1)_CLOCK_FILES) constraints/$(1).func.sdc $$(call block_libs,$(1)) $$(call block_fast,$(1)),$(SLOW_LIBS) $(FAST_LIBS) $(HOLD_REPAIR))
 
 $(BUILD)/$(1)/4_clock.odb: $(BUILD)/$(1)/4_clock.stamp
 	$$(call run_stage,$(1),clock)

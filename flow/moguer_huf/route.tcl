@@ -22,11 +22,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_held_nets $scan_enable_port
 set_propagated_clock [all_clocks]
-if {$hold_repair} {
-    repair_timing -setup -hold -hold_margin $hold_repair_margin
-} else {
-    repair_timing -setup
-}
+# Hold is not repaired on global-route estimates. They read hold up to
+# 65 ps worse than extraction, so repair here put 5,000 buffers on 600
+# endpoints and left some with 150 ps to spare. The extracted repair after
+# detailed routing mends the real misses.
+repair_timing -setup
 join_region_groups
 detailed_placement
 global_route -end_incremental

@@ -73,10 +73,21 @@ set port_clocks         {reg_clk {s_axil_* reg_rst_n}}
 # Clock tree
 # ============================================================================
 
-set clock_root_buffer   BUFx12_ASAP7_75t_R
-set clock_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer   BUFx12_ASAP7_75t_L
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew      30
-set clock_delay_buffer  BUFx4_ASAP7_75t_R
+set clock_delay_buffer  BUFx4_ASAP7_75t_L
+set trunk_buffer        BUFx16f_ASAP7_75t_L
+set trunk_branch_buffer BUFx12_ASAP7_75t_L
+set trunk_pin_offset    6.0
+set trunk_balance_gap   12.0
+# Placement estimates at the clock stage read each tree later than the
+# extracted layout does, at the slow corner, by these amounts (ps, run B5):
+# the top's own tree by 45, reg_clk's chain and tree by 35, and the
+# partitions' registers behind the trunk by 5. The balances aim at the
+# extracted arrivals.
+set estimate_excess     {clk 45.0 reg_clk 35.0 partitions 5.0}
+set scan_hop_buffer     BUFx2_ASAP7_75t_R
 set hold_repair_margin  10
 
 # Hold repair runs at the tree, at global route and on extracted wires.
