@@ -152,6 +152,12 @@ Step  Unit                  Work
 7     ``huf_out_align``     Segments joined into dense beats in order
 ====  ====================  ===================================================
 
+The descriptor port is registered. Each port bit drives one register, and a
+descriptor enters the queue in the cycle after its transfer. The queue holds
+at most four descriptors, counted from the transfer, and ``desc_ready`` is a
+register that stays low for one cycle after an unused offer when three are
+held.
+
 Slots are taken in rotation: the slot of a block is the number of earlier
 descriptors accepted without rejection since ``rst_n``, modulo ``LANES``. A
 rejected descriptor takes no slot and leaves as one error beat in its place in
