@@ -52,6 +52,6 @@ release-verify:
 release-selftest:
 	$(PYTHON) tests/release/selftest.py
 
-ci: release-selftest
+ci-model: release-selftest
 
 .PHONY: release release-package release-verify release-selftest

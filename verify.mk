@@ -35,9 +35,9 @@ bench-check:
 # Each level goes as far as the flow takes it, and the gate below judges
 # the last stage that it reached.
 flow-check:
-	$(MAKE) handoff-huf_partition
-	$(MAKE) handoff-moguer_huf || echo "flow: moguer_huf stopped before its hand-off views"
-	$(MAKE) check release-check pictures clock-report route-drc
+	$(MAKE) -j 1 handoff-huf_partition
+	$(MAKE) -j 1 handoff-moguer_huf || echo "flow: moguer_huf stopped before its hand-off views"
+	$(MAKE) -j 1 check release-check pictures clock-report route-drc
 	python3 scripts/flow_gate.py $(BUILD) huf_partition moguer_huf
 
 clock-report: $(foreach level,$(LEVELS),clock-report-$(level))
@@ -274,15 +274,20 @@ hold-census:
 # ============================================================================
 
 # A miss passes only where signoff/pending lists its key.
+# Each own check runs under its pending key; all of them run, side by side,
+# and any failure fails the whole.
+OWN_CHECKS      := scan_shift:scan-shift xcheck:xcheck equiv:equiv vt_share:vt-share \
+                   utilization:utilization release_final:release-check-final \
+                   flat_timing:flat-timing idle_power:idle-power view_check:view-check
+OWN_CHECK_JOBS  := 4
+
+own-check-%:
+	@scripts/pending_gate $* $(MAKE) --no-print-directory \
+	    $(patsubst $*:%,%,$(filter $*:%,$(OWN_CHECKS)))
+
 own-checks:
-	@status=0; \
-	for check in scan_shift:scan-shift xcheck:xcheck equiv:equiv vt_share:vt-share \
-	             utilization:utilization release_final:release-check-final \
-	             flat_timing:flat-timing idle_power:idle-power view_check:view-check; do \
-	    key=$${check%%:*}; target=$${check#*:}; \
-	    scripts/pending_gate $$key $(MAKE) --no-print-directory $$target || status=1; \
-	done; \
-	exit $$status
+	@$(MAKE) --no-print-directory -k -j $(OWN_CHECK_JOBS) --output-sync=target \
+	    $(foreach check,$(OWN_CHECKS),own-check-$(firstword $(subst :, ,$(check))))
 
 .PHONY: own-checks clock-report route-drc
 
@@ -315,6 +320,15 @@ signoff:
 # Everything that CI runs
 # ============================================================================
 
-ci: model-check bench-check flow-check own-checks selftest early-check
+# The function checks and the layout share no files, so they run side by
+# side: the sign-off command's checks on 8 threads and each layout stage on
+# 4. The checks of the built layouts follow.
+ci:
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout ci-model
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target own-checks early-check
 
-.PHONY: model-check bench-check flow-check early-check ci
+ci-function: bench-check
+ci-layout: flow-check
+ci-model: model-check selftest
+
+.PHONY: model-check bench-check flow-check early-check ci ci-function ci-layout ci-model
