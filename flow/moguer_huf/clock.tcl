@@ -66,12 +66,43 @@ proc hold_leaves_in_groups {} {
         if {$group eq "NULL"} continue
         $driver setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
         $group addInst $driver
+        set input [[$driver findITerm A] getNet]
+        if {$input ne "NULL"} { dict lappend ::moved_leaves [$input getName] "[$driver getName]/A" }
         incr moved
     }
     puts "regions: $moved leaf buffers moved to their registers in a fenced group"
 }
 
+# A moved leaf hangs at the end of a long wire from a branch that also
+# drives nearby leaves, which made it up to 95 ps late once routed. Each
+# branch's moved leaves get a buffer of their own beside the branch, so the
+# long wire has a strong driver and the branch's other leaves keep theirs.
+proc feed_moved_leaves {buffer} {
+    set block [ord::get_db_block]
+    set fed 0
+    dict for {net_name pins} $::moved_leaves {
+        set net [$block findNet $net_name]
+        set loads 0
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] } else { incr loads }
+        }
+        if {$driver eq "" || $loads == [llength $pins]} continue
+        set box [$driver getBBox]
+        set place [list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        set feed [insert_buffer -buffer_cell $buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $pins]] \
+            -location $place -buffer_name band_feed_$fed -net_name band_feed_net_$fed]
+        incr fed
+    }
+    foreach net [$block getNets] {
+        if {[string match band_feed_net* [$net getName]]} { $net setSigType CLOCK }
+    }
+    puts "regions: $fed branches feed their moved leaves through a buffer of their own"
+}
+
+set moved_leaves [dict create]
 hold_leaves_in_groups
+feed_moved_leaves $clock_root_buffer
 
 # ============================================================================
 # Partition trunk
