@@ -34,6 +34,15 @@ simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 # Netlist runs take the cell models without their specify blocks.
 NETLIST_SIM_OPTIONS := -nospecify --threads 2 --build-threads 2
 
+# Netlist runs of the workload for activity, filled in by the scripts with
+# {list}, {top}, {seed} and {threads}. The activity options add one window's
+# file, the bench path of the design (dotted) and the window start in ps. The
+# file covers the start up to $finish and holds nets only, since the cell
+# models are cell-defined leaves.
+ACTIVITY_RUN     = $(SIM_TOOL) sim -f {list} --top {top} --seed {seed} -nospecify \
+                       --timescale 1ns/1ps --threads {threads} --build-threads {threads}
+ACTIVITY_OPTIONS = --activity {file} --activity-scope {scope} --activity-from {start_ps}
+
 # $(call prove,JOB)
 prove = $(EQUIV_TOOL) --config $(1)
 
