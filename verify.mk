@@ -193,16 +193,18 @@ flat-timing-selftest:
 # Idle power
 # ============================================================================
 
-# The workload run of the final netlists gives the net activity of the load
-# and idle windows, and each level's standard cells are powered over both.
-# The two power sessions run side by side on one thread each.
-IDLE_POWER_SIM      = $(call simulate,{list},{top},{seed})
+# The workload runs on the final netlists, once plainly for its windows and
+# once for each window's net activity, the two side by side. Each level's
+# standard cells are then powered over both windows, two power sessions on
+# one thread each.
+IDLE_POWER_THREADS := 3
 IDLE_POWER_COMMAND  = $(call layout,scripts/idle_power.tcl,{log})
 IDLE_POWER_OPTIONS ?=
 
 idle-power: LAYOUT_THREADS := 1
 idle-power:
-	python3 scripts/idle_power.py --build $(BUILD) --simulate '$(IDLE_POWER_SIM)' \
+	python3 scripts/idle_power.py --build $(BUILD) --threads $(IDLE_POWER_THREADS) \
+	    --run '$(ACTIVITY_RUN)' --activity '$(ACTIVITY_OPTIONS)' \
 	    --power-command '$(IDLE_POWER_COMMAND)' $(IDLE_POWER_OPTIONS)
 
 idle-power-selftest: LAYOUT_THREADS := 1

@@ -12,7 +12,7 @@ out=$(realpath -m "${SELFTEST_OUT:-$build/selftest/idle_power}")
 command=${IDLE_POWER_COMMAND:?IDLE_POWER_COMMAND must hold the power command}
 status=0
 
-for file in activity.json windows.log load.counts idle.counts; do
+for file in windows.log load.saif idle.saif; do
     if [ ! -f "$source_dir/$file" ]; then
         echo "selftest idle_power: FAIL (no $source_dir/$file, run the check first)"
         exit 1
@@ -52,39 +52,102 @@ expect_failure() {
 new_case() {
     rm -rf "${out:?}/$1"
     mkdir -p "$out/$1"
-    cp "$source_dir/activity.json" "$source_dir/windows.log" "$out/$1/"
+    cp "$source_dir/windows.log" "$source_dir/load.saif" "$source_dir/idle.saif" "$out/$1/"
 }
 
-# Gates forced open: the idle window is given the load window's activity,
-# restated over the idle window's length, so the design looks as busy as
-# under load with every clock running.
-new_case gates_open
-cp "$source_dir/load.counts" "$out/gates_open/load.counts"
-python3 - "$source_dir" "$out/gates_open" <<'END'
+# $1 case name, $2 'keep' to keep the idle file's port valids: the idle file
+# is replaced by the load file's activity restated over the idle window.
+stretch_load() {
+    python3 - "$source_dir" "$out/$1" "$2" <<'END'
+import re
 import sys
 
-source, target = sys.argv[1], sys.argv[2]
-idle_start, idle_end = open(f"{source}/idle.counts").readline().split()[1:]
-with open(f"{source}/load.counts") as load, open(f"{target}/idle.counts", "w") as out:
-    load_start, load_end = load.readline().split()[1:]
-    scale = (int(idle_end) - int(idle_start)) / (int(load_end) - int(load_start))
-    out.write(f"window {idle_start} {idle_end}\n")
-    for line in load:
-        index, changes, high = (int(word) for word in line.split())
-        out.write(f"{index} {round(changes * scale)} {round(high * scale)}\n")
+source, target, keep = sys.argv[1:]
+net = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$")
+ports = {"desc_valid", "m_axi_arvalid", "m_axi_rvalid", "lit_valid"}
+
+
+def scopes(path):
+    """Each line with the instance depth that it stands at."""
+    depth = 0
+    in_nets = False
+    for line in open(path):
+        line = line.rstrip("\n")
+        yield line, depth
+        if line.startswith("(INSTANCE"):
+            depth += 1
+        elif line == "(NET":
+            in_nets = True
+        elif line == ")" and in_nets:
+            in_nets = False
+        elif line == ")":
+            depth -= 1
+
+
+def duration(path):
+    for line in open(path):
+        if line.startswith("(DURATION"):
+            return int(line.split()[1].rstrip(")"))
+
+
+idle_lines = {}
+if keep == "keep":
+    for line, depth in scopes(f"{source}/idle.saif"):
+        match = net.match(line)
+        if match and depth == 3 and match.group(1) in ports:
+            idle_lines[match.group(1)] = line
+scale = duration(f"{source}/idle.saif") / duration(f"{source}/load.saif")
+with open(f"{target}/idle.saif", "w") as out:
+    for line, depth in scopes(f"{source}/load.saif"):
+        match = net.match(line)
+        if line.startswith("(DURATION"):
+            line = f"(DURATION {duration(f'{source}/idle.saif')})"
+        elif match and depth == 3 and match.group(1) in idle_lines:
+            line = idle_lines[match.group(1)]
+        elif match:
+            t0, t1, tx, tc = (round(int(value) * scale) for value in match.groups()[1:])
+            line = f"({match.group(1)} (T0 {t0}) (T1 {t1}) (TX {tx}) (TC {tc}))"
+        out.write(line + "\n")
 END
+}
+
+mkdir -p "$out"
+
+# Gates forced open: the idle window takes the load window's activity with
+# every port valid kept still, so the design looks as busy as under load.
+new_case gates_open
+stretch_load gates_open keep
 expect_failure gates_open 1 "idle/load" "$@"
+
+# Load activity given as idle, restated to the idle window's length: its
+# port valids still toggle.
+new_case load_as_idle
+stretch_load load_as_idle plain
+expect_failure load_as_idle 2 "idle activity: .* toggles" "$@"
+
+# Load activity given as idle, as written: it spans the other window.
+new_case load_file_as_idle
+cp "$source_dir/load.saif" "$out/load_file_as_idle/idle.saif"
+expect_failure load_file_as_idle 2 "idle activity spans" "$@"
+
+# An empty activity file
+new_case empty_idle
+: > "$out/empty_idle/idle.saif"
+expect_failure empty_idle 2 "is no SAIF file" "$@"
+
+# A line that the reader does not know
+new_case unparsed_line
+sed -i '20a (NET_X 1 2)' "$out/unparsed_line/load.saif"
+expect_failure unparsed_line 2 "line 21 not understood" "$@"
+
+# No activity file for the idle window
+new_case missing_idle
+rm "$out/missing_idle/idle.saif"
+expect_failure missing_idle 2 "missing file" "$@"
 
 # No idle window: the bench log lost its idle FIGURE lines.
 new_case no_idle_window
-cp "$source_dir/load.counts" "$source_dir/idle.counts" "$out/no_idle_window/"
 grep -v '^FIGURE idle_' "$source_dir/windows.log" > "$out/no_idle_window/windows.log"
 expect_failure no_idle_window 2 "no FIGURE idle_start_ns" "$@"
-
-# Swapped windows: each activity file stands for the other window.
-new_case swapped
-cp "$source_dir/load.counts" "$out/swapped/idle.counts"
-cp "$source_dir/idle.counts" "$out/swapped/load.counts"
-expect_failure swapped 2 "activity spans" "$@"
 
 exit $status
