@@ -56,6 +56,7 @@ I4     c58cd50     moguer_huf       power, ir       --        --           --   
 O2     c58cd50     both             own checks      +10.5     0            +10.4      --        --     all pass, idle 13.22%
 ST3    c58cd50     moguer_huf       sign-off        +16.8     0            +16.9      --        0      SIGNOFF PASS, drop 1.78%
 C2     c58cd50     both             CI run          --        --           --         --        0      pass, clean clone, GDS as ST3
+IP1    c766d98     both             idle power      --        --           --         --        --     idle 14.64%, simulated nets
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -74,3 +75,5 @@ C2     c58cd50     both             CI run          --        --           --   
 - ``o1_own_checks.rst``: the project's own checks on the final layouts.
 - ``i2_top_drop.rst``: the top's drop, its north-band clock leaves and the
   register pairing of the table builder.
+- ``ip1_idle_power.rst``: idle power with every net's activity from
+  simulation.
