@@ -58,6 +58,7 @@ ST3    c58cd50     moguer_huf       sign-off        +16.8     0            +16.9
 C2     c58cd50     both             CI run          --        --           --         --        0      pass, clean clone, GDS as ST3
 H1     75f5d91     moguer_huf       final, no hold  0.0       0.0          -72.0      --        --     81.9%, 7,846 hold ends under 20 ps
 V1     8e737be     both             view check      --        --           --         --        --     PASS on the ST3 build, worst 3.1 ps of 5
+IP1    c766d98     both             idle power      --        --           --         --        --     idle 14.64%, simulated nets
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -81,3 +82,5 @@ V1     8e737be     both             view check      --        --           --   
 
 Run V1 is the view check on the build that ST3 signed off, read in place; its
 figures and tolerance are in the Chip Integration Notes, section 9.
+- ``ip1_idle_power.rst``: idle power with every net's activity from
+  simulation.
