@@ -79,8 +79,8 @@ IP1    c766d98     both             idle power      --        --           --   
   register pairing of the table builder.
 - ``h1_hold_census.rst``: the top's hold misses and hold buffers by path
   class, with and without hold repair.
+- ``ip1_idle_power.rst``: idle power with every net's activity from
+  simulation.
 
 Run V1 is the view check on the build that ST3 signed off, read in place; its
 figures and tolerance are in the Chip Integration Notes, section 9.
-- ``ip1_idle_power.rst``: idle power with every net's activity from
-  simulation.
