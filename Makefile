@@ -134,7 +134,7 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.stamp
 	$$(call run_stage,$(1),route)
 
 $(BUILD)/$(1)/5_repair.stamp: FORCE $(BUILD)/$(1)/5_route.odb
-	$$(call stamp,$(BUILD)/$(1)/5_route.odb $(STAGE_FILES) flow/$(1)/setup.tcl flow/repair.tcl constraints/$(1).func.sdc $$(call block_libs,$(1)) $$(call block_fast,$(1)),$(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE_CELLS) $(HOLD_REPAIR))
+	$$(call stamp,$(BUILD)/$(1)/5_route.odb $(STAGE_FILES) flow/$(1)/setup.tcl flow/repair.tcl tools/layout.tcl constraints/$(1).func.sdc $$(call block_libs,$(1)) $$(call block_fast,$(1)),$(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE_CELLS) $(HOLD_REPAIR))
 
 $(BUILD)/$(1)/5_repair.odb: $(BUILD)/$(1)/5_repair.stamp
 	$$(call run_stage,$(1),repair,flow/repair.tcl)

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source tools/layout.tcl
 source flow/$::env(FLOW_LEVEL)/setup.tcl
 
 set ::clock_tree_built 1
@@ -16,16 +17,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ============================================================================
 
 # The top's settings can leave hold repair out (hold_repair)
-set hold_options [list -hold_margin $routed_hold_margin]
-if {[info exists hold_repair] && !$hold_repair} { set hold_options -skip_hold }
+set hold_margin $routed_hold_margin
+if {[info exists hold_repair] && !$hold_repair} { set hold_margin "" }
 
 # Global-route estimates leave some tens of picoseconds to extraction, so the
 # last misses are repaired on extracted wires and routed again in place.
 remove_fillers
-repair_routed_timing \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -setup_margin $routed_setup_margin \
-    {*}$hold_options
+repair_extracted $platform_dir/rcx_patterns.rules $routed_setup_margin $hold_margin
 filler_placement $filler_cells
 check_placement
 
