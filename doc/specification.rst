@@ -481,18 +481,50 @@ registers and gates that drive each enable are placed within about one
 micron of their gate, and all of these are locked before the tree is built.
 The table SRAMs hang on the register tree, within 5 ps of the registers' mean
 arrival. The partition's timing views give its internal latency as the
-clock tree path of its clock pin (about 320 ps at the slow corner), and the
-top's tree reaches each partition pin that much ahead of its own registers.
+clock tree path of its clock pin, 327 to 361 ps at the slow corner and 182
+to 210 ps at the fast one.
+
+The top's clock has two parts. The tree builder makes the tree of the top's
+own registers, clock gates and literal-buffer SRAMs from the ``clk`` port,
+with LVT buffers. The partitions' clock pins are kept off that tree while it
+is built, so that the builder does not delay every one of the top's leaves to
+meet the partitions' internal latency. A trunk of four buffers feeds them
+instead: one beside the port, one halfway to the centre, one in the channel
+between the partitions at the middle of the band, and a branch buffer beside
+each pair of pins, north and south of the band. The trunk's nets take twice
+the width and spacing. Buffers ahead of the top's tree, where their delay is
+common to all of the top's registers, then bring the top's registers and
+the partitions' registers to the same mean arrival. The balance aims at the
+extracted layout, which reads the top's tree about 45 ps earlier than the
+placement estimate at the slow corner. The arrivals of the final layout are
+given in the following table (run B7, extracted, mean of early and late).
+
+=================================  ===========  ===========
+Group                              Slow (ps)    Fast (ps)
+=================================  ===========  ===========
+``clk`` registers of the top       547          329
+Partition clock pins               208          142
+Partitions' registers (pin + view) 552          341
+``reg_clk`` registers              554          322
+North band registers               564          342
+=================================  ===========  ===========
 
 The north band is a fence for the read data and address registers, which
 keeps the tree's buffers out of it. A leaf buffer whose registers all stand
 in the band is moved to their centre and joins the band's group before it
-is legalized, so the leaves of the band stay short.
+is legalized, so the leaves of the band stay short. The moved leaves of each
+branch get a buffer of their own beside the branch, which drives their long
+wire.
 
 ``reg_clk`` has 125 registers against 22,000 on ``clk``, so its own tree is
-about 600 ps shorter. Paths join the two trees, so buffers at the root of
+about 450 ps shorter. Paths join the two trees, so buffers at the root of
 ``reg_clk`` delay it until its registers' mean arrival lies within 10 ps of
-``clk``'s.
+``clk``'s in the extracted layout.
+
+Each of the top's scan chains is ordered again once the tree is built. A
+chain keeps its flops, but takes them leaf by leaf, in the order in which it
+first reached each leaf, so that most hops share a leaf buffer and need no
+hold delay. A hop longer than 20 um gets a buffer beside its launching flop.
 
 8 Verification
 ==============

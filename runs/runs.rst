@@ -59,6 +59,12 @@ C2     c58cd50     both             CI run          --        --           --   
 H1     75f5d91     moguer_huf       final, no hold  0.0       0.0          -72.0      --        --     81.9%, 7,846 hold ends under 20 ps
 V1     8e737be     both             view check      --        --           --         --        --     PASS on the ST3 build, worst 3.1 ps of 5
 IP1    c766d98     both             idle power      --        --           --         --        --     idle 14.64%, simulated nets
+K0-K8  scratch     moguer_huf       clock tree      --        --           --         --        --     see record: trunk, LVT tree, chains by leaf
+B3     scratch     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      12,848 hold buffers
+B4     scratch     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      ST3's tree by mistake, 26,681 hold buffers
+B5     2d20c1a     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      8,987 hold buffers, balance 37 ps off
+B6     e18ca7c     moguer_huf       final, GDS      -7.6      -65.1        0.0        --        0      ar_select clocked 95 ps late
+B7     81952ff     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      82.4%, 10,622 hold buffers
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -81,6 +87,8 @@ IP1    c766d98     both             idle power      --        --           --   
   class, with and without hold repair.
 - ``ip1_idle_power.rst``: idle power with every net's activity from
   simulation.
+- ``k1_top_clock.rst``: the top's clock trunk, its LVT tree, the chains
+  ordered by leaf and the registered descriptor port.
 
 Run V1 is the view check on the build that ST3 signed off, read in place; its
 figures and tolerance are in the Chip Integration Notes, section 9.
