@@ -2,9 +2,9 @@
 .. k1_top_clock.rst : the top's clock structure and its hold buffers
 .. ============================================================================
 
-======================================================
-Runs K0 to K9 and B3 to B7: the top's clock structure
-======================================================
+=====================================================
+Runs K0 to K8 and B3 to B7: the top's clock structure
+=====================================================
 
 Run H1 traced the signed-off top's 21,059 hold buffers to the 5% derates on
 an insertion delay of about 640 ps (slow) and 350 ps (fast), on paths whose
