@@ -19,6 +19,21 @@ model-check:
 	diff -r $(BUILD)/cases tests/cases
 
 # ============================================================================
+# Formal proofs
+# ============================================================================
+
+# Each proof reads the RTL of rtl/, so a copy of the project with a planted
+# change proves or refutes that change.
+FORMAL_PROOFS   := $(basename $(notdir $(wildcard tests/formal/*.sby)))
+
+formal: $(addprefix formal-,$(FORMAL_PROOFS))
+
+formal-%:
+	sby -f -d $(BUILD)/formal/$* tests/formal/$*.sby
+
+.PHONY: formal
+
+# ============================================================================
 # Function checks of the sign-off command
 # ============================================================================
 

@@ -227,6 +227,11 @@ stream has stopped, and reports idle, and so accepts its next command, only
 when the count is zero. Reads with one ID return in order, so data of an
 earlier block can never be taken for the next one.
 
+The lanes of a partition share its literal bus, which takes one line a cycle
+while it has credit. Its arbiter grants round robin, starting from the lane
+after the last one granted, so a lane whose line waits is granted before
+``LANES`` other lines pass.
+
 A lane stops reading early, and produces the rest of its literal count at once
 as undefined data, when its stream's last byte is 0 or a read of the stream is
 in error. A command with the stream marked bad (a tree or fit error, or an
