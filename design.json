@@ -51,10 +51,12 @@
   "bench": {
     "top": "moguer_huf_tb",
     "files": [
+      "tb/huf_tb_pkg.sv",
       "tb/fakeram_256x64.sv",
       "tb/fakeram7_256x256.sv",
       "tb/huf_tb_axi_mem.sv",
       "tb/huf_tb_lit_check.sv",
+      "tb/huf_tb_clock_check.sv",
       "tb/moguer_huf_tb.sv"
     ],
     "inc": [],

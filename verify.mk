@@ -68,7 +68,7 @@ scan_netlist     = $(or $(SCAN_NETLIST_$(1)),$(BUILD)/$(1)/final/$(1).v)
 scan_checks      = $(or $(SCAN_CHECKS_$(1)),$(BUILD)/$(1)/checks)
 scan_blocks      = $(foreach block,$($(1)_BLOCKS), \
                        --block $(block):$(call scan_netlist,$(block)):$(BUILD)/$(block)/scan_chains.txt)
-SCAN_MEMORIES   := tb/fakeram_256x64.sv tb/fakeram7_256x256.sv
+SCAN_MEMORIES   := tb/huf_tb_pkg.sv tb/fakeram_256x64.sv tb/fakeram7_256x256.sv
 
 define scan_shift_rule
 scan-shift-$(1):

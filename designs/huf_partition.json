@@ -28,6 +28,7 @@
     "top": "moguer_huf_tb",
     "instance": "dut.u_partition_0",
     "files": [
+      "tb/huf_tb_pkg.sv",
       "rtl/huf_fifo.sv",
       "rtl/huf_sram_256x256.sv",
       "rtl/huf_desc_queue.sv",
@@ -44,6 +45,7 @@
       "tb/fakeram7_256x256.sv",
       "tb/huf_tb_axi_mem.sv",
       "tb/huf_tb_lit_check.sv",
+      "tb/huf_tb_clock_check.sv",
       "tb/moguer_huf_tb.sv"
     ],
     "inc": [],

@@ -227,6 +227,17 @@ stream has stopped, and reports idle, and so accepts its next command, only
 when the count is zero. Reads with one ID return in order, so data of an
 earlier block can never be taken for the next one.
 
+Each lane has its own clock gate, and each partition one at its clock pin. A
+lane is idle when it holds no stream, has no read outstanding and no literal
+line waiting for the literal bus, and its gate enable is low in every cycle
+that follows an idle cycle in which no stream command or table write for the
+lane stood at the partition's pins or pin registers (reset and the four
+cycles after it aside). A partition's gate enable follows the scheduler's
+enable for it two cycles late, and the scheduler lets it fall once no table
+is being built, no stream of the partition is pending or about to be issued,
+all its lanes report idle, no credit is outstanding at its boundary and
+nothing has crossed the boundary for four cycles.
+
 The lanes of a partition share its literal bus, which takes one line a cycle
 while it has credit. Its arbiter grants round robin, starting from the lane
 after the last one granted, so a lane whose line waits is granted before
@@ -505,6 +516,17 @@ Treeless sections, every rejected field, tree, stream and read errors,
 back-pressure on every port, register access, and each reset alone and both
 together in mid-traffic. The partitions are tested where they stand, by the
 top's testbench.
+
+The testbench does not reach inside the design, so it checks the clock-gate
+rules of section 3.3 at the clock pins of the SRAM macros, whose models
+belong to it. No clock edge may reach the table macros of lane j once slot j
+has held no block, and no read of lane j has been outstanding or offered at
+the read port, for 256 cycles. The margin covers reads that still wait in the
+fetcher. No edge may reach any macro once the design has had no block in
+flight, no descriptor offered and no read outstanding for 32 cycles. Every
+lane that a block uses must be clocked before the block's last beat. The
+grant bound of the literal bus (section 3.3) shows at no port, so it is
+proved by model checking of the arbiter (``make formal``).
 
 Beyond the sign-off command, the project's own checks are run on the final
 netlists and layouts of both levels, as the following table lists.

@@ -18,10 +18,12 @@ from pathlib import Path
 
 BENCHES = {
     "huf_partition": ("huf_part_xcheck_tb",
-                      ["tb/fakeram_256x64.sv",
+                      ["tb/huf_tb_pkg.sv",
+                       "tb/fakeram_256x64.sv",
                        "tb/huf_part_xcheck_tb.sv"]),
     "moguer_huf":    ("huf_xcheck_tb",
-                      ["tb/fakeram_256x64.sv",
+                      ["tb/huf_tb_pkg.sv",
+                       "tb/fakeram_256x64.sv",
                        "tb/fakeram7_256x256.sv",
                        "tb/huf_tb_axi_mem.sv",
                        "tb/huf_xcheck_tb.sv"]),

@@ -51,7 +51,7 @@ load_ff   = 5
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["tb/fakeram_256x64.sv"]
+model = ["tb/huf_tb_pkg.sv", "tb/fakeram_256x64.sv"]
 
 # ----------------------------------------------------------------------------
 # Scan

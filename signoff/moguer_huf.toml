@@ -45,11 +45,11 @@ load_ff   = 5
 
 [[macro]]
 name  = "fakeram7_256x256"
-model = ["tb/fakeram7_256x256.sv"]
+model = ["tb/huf_tb_pkg.sv", "tb/fakeram7_256x256.sv"]
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["tb/fakeram_256x64.sv"]
+model = ["tb/huf_tb_pkg.sv", "tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "huf_partition"
