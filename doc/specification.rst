@@ -225,7 +225,9 @@ data. The literal count and the line index are clamped to the stream's
 A lane counts its outstanding reads, discards data that arrives after its
 stream has stopped, and reports idle, and so accepts its next command, only
 when the count is zero. Reads with one ID return in order, so data of an
-earlier block can never be taken for the next one.
+earlier block can never be taken for the next one. A lane finishes as soon as
+its literal count is reached and never waits for stream lines below the bits
+that it has used.
 
 Each lane has its own clock gate, and each partition one at its clock pin. A
 lane is idle when it holds no stream, has no read outstanding and no literal
@@ -315,6 +317,13 @@ One builder bounds every workload at N / 256 literals per cycle for sections of
 N literals, because every block, Treeless ones too, takes 256 builder cycles.
 Sections under about 1,800 literals therefore cannot reach 7 literals per cycle
 on their own.
+
+A block whose streams all reach their literal counts within the first line
+that each lane reads leaves its last beat at most 2n + 32 cycles after the
+last of those lines arrives, with ``lit_ready`` high, where n is its largest
+stream count. Each lookup takes two cycles and yields at least one literal,
+and 32 cycles cover the final line's write, the completion report and the
+aligner.
 
 4.2 Sustained workload
 ----------------------

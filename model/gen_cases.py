@@ -16,7 +16,7 @@ import huf_model as model
 
 BASE_ADDR = 0x12_3400_0000
 DEFAULT_SEED = 2024
-CASE_NAMES = ["workload", "small", "reject", "errors", "order", "tiny"]
+CASE_NAMES = ["workload", "small", "reject", "errors", "order", "tiny", "bound"]
 
 # ============================================================================
 # Text-like data
@@ -663,6 +663,76 @@ def case_tiny(seed):
     return case
 
 
+def last_entry_bits(stream, count, table):
+    """Bits taken by the final lookup of a stream's count, and the bits left."""
+    bits = model.BackwardBits(stream)
+    done = 0
+    taken = 0
+    while done < count:
+        first, second, total, first_bits, two = model.entry_fields(table[bits.peek(model.TABLE_LOG)])
+        taken = total if two and done + 2 <= count else first_bits
+        done += 2 if two and done + 2 <= count else 1
+        bits.bits_left -= taken
+    return taken, bits.bits_left
+
+
+def case_bound(seed):
+    """Four-stream blocks, one in each slot, whose streams all reach their
+    count in the first line read. The coded part of each stream starts at a
+    line boundary and leaves fewer than 11 bits of that line after the count,
+    but enough for the last lookup, so a lane can finish only if it does not
+    wait for the lines below, which hold random bytes."""
+    case = Case("bound", seed)
+    rng = case.rng
+    source = TextSource(random.Random(rng.getrandbits(32)))
+    tree_offset = 3
+    for slot in range(4):
+        while True:
+            literals = source.text(rng.randint(40, 72))
+            weight_set = own_weight_set(literals)
+            table = weight_set.table()
+            symbols = sorted(symbols_of(weight_set))
+            tree = encode.tree_for(weight_set, rng.choice(["direct", "fse"]), rng)
+            counts = model.stream_counts(len(literals), True)
+            start = (tree_offset + len(tree) + 6) % model.LINE_BYTES
+            streams = []
+            position = 0
+            for count in counts:
+                part = literals[position:position + count]
+                position += count
+                coded = None
+                for _ in range(200):
+                    extra = bytes(rng.choices(symbols, k=rng.randint(1, 3)))
+                    candidate = encode.encode_stream(part + extra, weight_set)
+                    taken, left = last_entry_bits(candidate, count, table)
+                    if len(candidate) <= model.LINE_BYTES and 11 - taken <= left <= 10:
+                        coded = candidate
+                        break
+                if coded is None:
+                    break
+                fill = (-start) % model.LINE_BYTES + 2 * model.LINE_BYTES
+                streams.append(bytes(rng.getrandbits(8) for _ in range(fill)) + coded)
+                start = len(coded) % model.LINE_BYTES
+            if len(streams) == 4:
+                break
+        section = encode.Section(model.BLOCK_COMPRESSED, len(literals), tree, streams, True)
+        section.literals = bytes(literals)
+        entry = case.add(section, "bits", weight_set, f"count in the first line, slot {slot}")
+        entry.tree_offset = tree_offset
+        case.current = weight_set
+    case.finish()
+
+    # each stream's coded part starts a line
+    for entry in case.entries:
+        section = entry.section
+        addr = section.addr + len(section.header) + len(section.tree) + len(section.jump)
+        for stream in section.streams:
+            coded = (addr + len(stream) - 1) // model.LINE_BYTES * model.LINE_BYTES
+            assert addr + len(stream) - coded <= model.LINE_BYTES and coded - addr >= 2 * model.LINE_BYTES
+            addr += len(stream)
+    return case
+
+
 BUILDERS = {
     "workload": case_workload,
     "small": case_small,
@@ -670,6 +740,7 @@ BUILDERS = {
     "errors": case_errors,
     "order": case_order,
     "tiny": case_tiny,
+    "bound": case_bound,
 }
 
 
