@@ -221,6 +221,8 @@ class Case:
         model.write_hex(os.path.join(directory, "expect.hex"), [model.beat_text(b) for b in self.beats], banner)
         model.write_hex(os.path.join(directory, "errlines.hex"),
                         [f"{line:09x}" for line in (self.errlines or [0])], banner)
+        model.write_hex(os.path.join(directory, "causes.hex"),
+                        [f"{error_bits(result):x}" for result in self.results], banner)
 
     def summary(self):
         errors = sum(r.error for r in self.results)
@@ -228,6 +230,12 @@ class Case:
         return (f"{self.name:9s} descriptors {len(self.entries):3d}  beats {len(self.beats):6d}  "
                 f"lines {len(self.memory.data) // 32:6d}  in error {errors:3d}  rejected {rejected:2d}  "
                 f"error lines {len(self.errlines)}")
+
+
+def error_bits(result):
+    """ERROR register bits that a block sets when it runs alone."""
+    return sum(1 << bit for bit, cause in enumerate(("rejected", "tree", "stream", "axi"))
+               if cause in result.causes)
 
 
 # ============================================================================
