@@ -341,6 +341,22 @@ first descriptor accepted to the last literal beat, and the target is at least
 idle window of at least 2,000 cycles with the clocks running and no block in
 flight, over which idle power is measured.
 
+The runs of the testbench give the figures in the following table, and the
+testbench fails a run below its floor. The floors lie a few percent under
+the measured figures, so that the loss of one overlap of section 4.1 (a
+table built only after the previous block has drained, or a builder slower
+than 256 cycles) shows. The tiny case holds 64 single-stream sections of 200
+to 1,000 literals, whose tree fetch and weight decode of about 540 cycles a
+block set its pace.
+
+====================  ===========================  ========  =====
+Run                   Figure                       Measured  Floor
+====================  ===========================  ========  =====
+Sustained workload    Literals per 1,000 cycles    9,658     9,400
+Tiny case             Literals per 1,000 cycles    1,113     1,050
+Tiny case             Builder bound                2,338
+====================  ===========================  ========  =====
+
 5 Memories
 ==========
 
