@@ -13,7 +13,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each working concrete cases through it. A second
 reading of the plan and the requirements added five cases. Every finding below
 was checked against the plan, and the plan was changed as stated. Testbench
-runs are named by their ``+test`` argument.
+runs are named by their ``+test`` argument. The failing case of every finding
+that a testbench run covers is also planted as a fault in the top's sign-off
+configuration, and the first run named in its row must fail on it.
 
 2 Findings
 ==========
@@ -37,8 +39,10 @@ The findings are listed in the following table.
      - The literal bus carries a final-line flag and the stream's error. The
        literal buffer reports a stream complete only after writing that line,
        and blocks finish and gates close only from that report.
-     - ``small`` (1 to 64 literals under literal-bus contention, random
-       ``lit_ready``), checked against the model
+     - ``workload`` (final lines queued behind other streams' lines, where
+       an early report lets the aligner read first), and ``small`` (1 to 64
+       literals under literal-bus contention, random ``lit_ready``), checked
+       against the model
    * - 2
      - Back-to-back 16 KiB blocks at one literal a lookup run tree fetch,
        weight decode, table build, decode and drain one after another: 6.8
@@ -47,7 +51,8 @@ The findings are listed in the following table.
      - Weights are decoded one block ahead into a staging set, lanes are
        released at completion, the next table is built during the drain, and
        writes are held per line behind the aligner.
-     - ``workload`` (``literals_per_kcycle``), ``order``
+     - ``workload`` (``literals_per_kcycle`` at 9,400 or more, which a
+       table built only after the drain misses), ``order``
    * - 3
      - At power-up the partition's clock-enable pin register sits behind the
        gate that it controls and can never be set; idle lanes keep random
@@ -55,7 +60,8 @@ The findings are listed in the following table.
      - Serious
      - Pin and gate-enable registers are clocked ahead of their gates, and
        every gate is forced open in reset and for four cycles after it.
-     - Reset runs from random traffic; four-state simulation after reset
+     - ``reset_both`` and the other reset runs from random traffic;
+       four-state simulation after reset
    * - 4
      - A corrupt header with a regenerated size of 262,143, or a four-stream
        section of 5 literals, makes a lane write past its 128-line segment.
@@ -78,7 +84,8 @@ The findings are listed in the following table.
      - Serious
      - Every ready and valid is masked by the first stage of its reset
        pipeline; the Interface Specification names the edge.
-     - Reset runs (offers in each cycle around assertion and release)
+     - ``reset_clk`` and the other reset runs (offers in each cycle around
+       assertion and release)
    * - 7
      - Every literal bus must reach all four buffer pairs, so about 2,200
        wires cross the middle band's centre line against about 2,170 tracks.
@@ -99,8 +106,8 @@ The findings are listed in the following table.
      - Serious
      - Weights are double-buffered and the bound is stated; a second builder
        is not planned, because the workload is dominated by 16 KiB sections.
-     - ``workload``, and ``tiny`` (``tiny_literals_per_kcycle`` against the
-       bound)
+     - ``tiny`` (``tiny_literals_per_kcycle`` at 1,050 or more, which a
+       slower builder misses), and ``workload``
 
 3 Second reading
 ================
@@ -152,4 +159,5 @@ The five cases of the second reading are listed in the following table.
      - Serious
      - The current weight set carries a valid flag, cleared by every tree
        error; Treeless blocks on an invalid set are in error.
-     - ``errors`` (failed tree, Treeless, good tree, Treeless)
+     - ``errors`` (failed tree, Treeless, good tree, Treeless; each block
+       alone sets the ``ERROR`` bits that the model gives)

@@ -101,3 +101,69 @@ reason = "no register has a writable bit there: the register map's reserved bits
 what   = "unread_input"
 names  = ["m_axi_rid[2]"]
 reason = "lane j of partition p reads with ID {0, p, j}, and with four lanes j[2] is always zero, so responses are steered by the other ID bits"
+
+# ----------------------------------------------------------------------------
+# Faults of the design review's findings
+# ----------------------------------------------------------------------------
+
+# Each patch plants the failing case of one finding of the Design Review in
+# a copy, and the run that covers the finding must fail on it.
+[[fault]]
+name  = "early_stream_done"
+patch = "tests/faults/early_stream_done.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name  = "build_after_drain"
+patch = "tests/faults/build_after_drain.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name  = "gate_enable_behind_gate"
+patch = "tests/faults/gate_enable_behind_gate.patch"
+fails = "bench:run/test=reset_both"
+
+[[fault]]
+name  = "regen_over_limit"
+patch = "tests/faults/regen_over_limit.patch"
+fails = "bench:run/test=reject"
+
+[[fault]]
+name  = "idle_with_reads_out"
+patch = "tests/faults/idle_with_reads_out.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+name  = "ready_behind_reset"
+patch = "tests/faults/ready_behind_reset.patch"
+fails = "bench:run/test=reset_clk"
+
+[[fault]]
+name  = "slow_builder"
+patch = "tests/faults/slow_builder.patch"
+fails = "bench:run/test=tiny"
+
+[[fault]]
+name  = "no_start_rule"
+patch = "tests/faults/no_start_rule.patch"
+fails = "bench:run/test=order"
+
+[[fault]]
+name  = "start_rule_never_cleared"
+patch = "tests/faults/start_rule_never_cleared.patch"
+fails = "bench:run/test=order"
+
+[[fault]]
+name  = "entry_bits_on_last"
+patch = "tests/faults/entry_bits_on_last.patch"
+fails = "bench:run/test=small"
+
+[[fault]]
+name  = "empty_stream_not_counted"
+patch = "tests/faults/empty_stream_not_counted.patch"
+fails = "bench:run/test=small"
+
+[[fault]]
+name  = "treeless_on_invalid_set"
+patch = "tests/faults/treeless_on_invalid_set.patch"
+fails = "bench:run/test=errors"
