@@ -56,6 +56,9 @@ I4     c58cd50     moguer_huf       power, ir       --        --           --   
 O2     c58cd50     both             own checks      +10.5     0            +10.4      --        --     all pass, idle 13.22%
 ST3    c58cd50     moguer_huf       sign-off        +16.8     0            +16.9      --        0      SIGNOFF PASS, drop 1.78%
 C2     c58cd50     both             CI run          --        --           --         --        0      pass, clean clone, GDS as ST3
+M3a    67be216     moguer_huf       mutants         --        --           --         --        --     26 of 30 all, 16 of 20 control
+M3b    6d34ca3     moguer_huf       mutants         --        --           --         --        --     26 of 30 all, 19 of 20 control
+FT1    e3dfc8e     moguer_huf       faults          --        --           --         --        --     12 of 12 review faults caught
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -67,6 +70,8 @@ C2     c58cd50     both             CI run          --        --           --   
 - ``p4_top_closed.rst``: the fixes that closed the top's placed slack and
   its route.
 - ``m1_mutants.rst``: the first mutant run and its survivors.
+- ``m3_mutants.rst``: the survivors answered by clock, count and error
+  checks and by proofs, and the review's findings planted as faults.
 - ``f1_partition_final.rst``: the partition to GDS, its clock gates and
   its sign-off runs.
 - ``t2_top_clock.rst``: the top on the routed partition's views, its clock
