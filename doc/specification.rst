@@ -231,7 +231,25 @@ data. The literal count and the line index are clamped to the stream's
 A lane counts its outstanding reads, discards data that arrives after its
 stream has stopped, and reports idle, and so accepts its next command, only
 when the count is zero. Reads with one ID return in order, so data of an
-earlier block can never be taken for the next one.
+earlier block can never be taken for the next one. A lane finishes as soon as
+its literal count is reached and never waits for stream lines below the bits
+that it has used.
+
+Each lane has its own clock gate, and each partition one at its clock pin. A
+lane is idle when it holds no stream, has no read outstanding and no literal
+line waiting for the literal bus, and its gate enable is low in every cycle
+that follows an idle cycle in which no stream command or table write for the
+lane stood at the partition's pins or pin registers (reset and the four
+cycles after it aside). A partition's gate enable follows the scheduler's
+enable for it two cycles late, and the scheduler lets it fall once no table
+is being built, no stream of the partition is pending or about to be issued,
+all its lanes report idle, no credit is outstanding at its boundary and
+nothing has crossed the boundary for four cycles.
+
+The lanes of a partition share its literal bus, which takes one line a cycle
+while it has credit. Its arbiter grants round robin, starting from the lane
+after the last one granted, so a lane whose line waits is granted before
+``LANES`` other lines pass.
 
 A lane stops reading early, and produces the rest of its literal count at once
 as undefined data, when its stream's last byte is 0 or a read of the stream is
@@ -306,6 +324,13 @@ N literals, because every block, Treeless ones too, takes 256 builder cycles.
 Sections under about 1,800 literals therefore cannot reach 7 literals per cycle
 on their own.
 
+A block whose streams all reach their literal counts within the first line
+that each lane reads leaves its last beat at most 2n + 32 cycles after the
+last of those lines arrives, with ``lit_ready`` high, where n is its largest
+stream count. Each lookup takes two cycles and yields at least one literal,
+and 32 cycles cover the final line's write, the completion report and the
+aligner.
+
 4.2 Sustained workload
 ----------------------
 
@@ -321,6 +346,22 @@ first descriptor accepted to the last literal beat, and the target is at least
 7,000 with four lanes, or 1,750 per lane at other counts. The run ends with an
 idle window of at least 2,000 cycles with the clocks running and no block in
 flight, over which idle power is measured.
+
+The runs of the testbench give the figures in the following table, and the
+testbench fails a run below its floor. The floors lie a few percent under
+the measured figures, so that the loss of one overlap of section 4.1 (a
+table built only after the previous block has drained, or a builder slower
+than 256 cycles) shows. The tiny case holds 64 single-stream sections of 200
+to 1,000 literals, whose tree fetch and weight decode of about 540 cycles a
+block set its pace.
+
+====================  ===========================  ========  =====
+Run                   Figure                       Measured  Floor
+====================  ===========================  ========  =====
+Sustained workload    Literals per 1,000 cycles    9,658     9,400
+Tiny case             Literals per 1,000 cycles    1,113     1,050
+Tiny case             Builder bound                2,338
+====================  ===========================  ========  =====
 
 5 Memories
 ==========
@@ -538,6 +579,20 @@ Treeless sections, every rejected field, tree, stream and read errors,
 back-pressure on every port, register access, and each reset alone and both
 together in mid-traffic. The partitions are tested where they stand, by the
 top's testbench.
+
+The testbench does not reach inside the design, so it checks the clock-gate
+rules of section 3.3 at the clock pins of the SRAM macros, whose models
+belong to it. No clock edge may reach the table macros of lane j once slot j
+has held no block, and no read of lane j has been outstanding or offered at
+the read port, for 256 cycles. The margin covers reads that still wait in the
+fetcher. No edge may reach any macro once the design has had no block in
+flight, no descriptor offered and no read outstanding for 32 cycles. Every
+lane that a block uses must be clocked before the block's last beat. The
+grant bound of the literal bus (section 3.3) shows at no port, so it is
+proved by model checking of the arbiter (``make formal``). The same target
+proves that, given the intake rules of the Interface Specification, the
+scheduler gives no lane a literal count above 4,096, so the lanes' clamp
+never acts on a section that intake accepts.
 
 Beyond the sign-off command, the project's own checks are run on the final
 netlists and layouts of both levels, as the following table lists.

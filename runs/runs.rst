@@ -65,6 +65,9 @@ B4     scratch     moguer_huf       final, GDS      0.0       0.0          0.0  
 B5     2d20c1a     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      8,987 hold buffers, balance 37 ps off
 B6     e18ca7c     moguer_huf       final, GDS      -7.6      -65.1        0.0        --        0      ar_select clocked 95 ps late
 B7     81952ff     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      82.4%, 10,622 hold buffers
+M3a    67be216     moguer_huf       mutants         --        --           --         --        --     26 of 30 all, 16 of 20 control
+M3b    6d34ca3     moguer_huf       mutants         --        --           --         --        --     26 of 30 all, 19 of 20 control
+FT1    e3dfc8e     moguer_huf       faults          --        --           --         --        --     12 of 12 review faults caught
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -76,6 +79,8 @@ B7     81952ff     moguer_huf       final, GDS      0.0       0.0          0.0  
 - ``p4_top_closed.rst``: the fixes that closed the top's placed slack and
   its route.
 - ``m1_mutants.rst``: the first mutant run and its survivors.
+- ``m3_mutants.rst``: the survivors answered by clock, count and error
+  checks and by proofs, and the review's findings planted as faults.
 - ``f1_partition_final.rst``: the partition to GDS, its clock gates and
   its sign-off runs.
 - ``t2_top_clock.rst``: the top on the routed partition's views, its clock
