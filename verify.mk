@@ -346,6 +346,6 @@ ci:
 
 ci-function: bench-check
 ci-layout: flow-check
-ci-model: model-check selftest
+ci-model: model-check formal selftest
 
 .PHONY: model-check bench-check flow-check early-check ci ci-function ci-layout ci-model
