@@ -196,8 +196,12 @@ proc measure_input {reading port} {
 # Latest and earliest clock-to-output delay from the clock port pin. Path
 # arrivals count from the launching edge, and every clock launches on its
 # rising edge.
+# The view gives the latest and earliest arrival at the port, which need not
+# be those of the path with the least slack, since paths get different
+# reconvergence credit. Several paths are read and the extreme kept.
 proc measure_output {reading port} {
-    set ends [find_timing_paths -to $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1]
+    set ends [find_timing_paths -to $port -path_delay min_max -group_path_count 64 \
+        -endpoint_path_count 64 -unique_paths_to_endpoint]
     set found {}
     foreach path_end $ends {
         set clock [$path_end source_clk]
@@ -206,7 +210,12 @@ proc measure_output {reading port} {
         set kind [expr {[$path_end min_max] eq "max" ? "late" : "early"}]
         set driver 0.0
         if {[dict exists $::clock_drivers $clock $kind]} { set driver [dict get $::clock_drivers $clock $kind] }
-        dict set found $clock $kind [expr {[[$path_end path] arrival] - $driver}]
+        set value [expr {[[$path_end path] arrival] - $driver}]
+        if {[dict exists $found $clock $kind]} {
+            set known [dict get $found $clock $kind]
+            if {$kind eq "late"} { set value [expr {max($value, $known)}] } else { set value [expr {min($value, $known)}] }
+        }
+        dict set found $clock $kind $value
     }
     set name [get_full_name $port]
     if {![dict size $found]} {
