@@ -31,13 +31,13 @@ File                              Content
 ``LEVEL.shift.sdc``               Scan shift constraints
 ================================  ==================================================
 
-Figures below come from the signed-off build: the partition's sign-off run
-SP4 and the top's run ST3, both from the layouts of commit c58cd50. Figures
-that the sign-off runs do not record were measured on that build by the view
-check (section 9), which ``make view-check`` runs. It writes the tables of
-sections 2, 3.3 and 6.2 to ``view_check_clocks.rst`` in each level's check
-folder, so that they can be refreshed after a layout change. The top's clock
-tree is being redesigned, so every clock figure is marked as from ST3.
+Figures below come from the top's layout B7 (commit 81952ff) on the
+partition that run SP4 signed off. Sign-off figures of the top are from its
+sign-off run ST4 on that layout, and those of the partition from SP4. Figures
+that the sign-off runs do not record were measured on the B7 build by the
+view check (section 9), which ``make view-check`` runs. It writes the tables
+of sections 2, 3.3 and 6.2 to ``view_check_clocks.rst`` in each level's check
+folder, so that they can be refreshed after a layout change.
 
 2 Clocks
 ========
@@ -51,8 +51,8 @@ table.
 ===========  ================  ==========  ============  =================================
 Clock pin    Place (um)        Function    Scan shift    Domain
 ===========  ================  ==========  ============  =================================
-``clk``      x 0, y 296.56     952 ps      5,000 ps      All logic but the register file
-``reg_clk``  x 0, y 309.52     1,904 ps    5,000 ps      AXI4-Lite register file
+``clk``      x 0, y 186.54     952 ps      5,000 ps      All logic but the register file
+``reg_clk``  x 0, y 308.17     1,904 ps    5,000 ps      AXI4-Lite register file
 ===========  ================  ==========  ============  =================================
 
 ``reg_clk`` must be a synchronous divide-by-two of ``clk``, high for one
@@ -65,7 +65,7 @@ at 200 MHz with rising edges together.
 -------------------
 
 The insertion delay of each clock, from the clock pin to the register clock
-pins, is given at each corner in the following table (from ST3). Earliest and
+pins, is given at each corner in the following table (B7). Earliest and
 latest include the partitions' registers, through the partitions' own clock
 tree arcs. The mean is that of the top's own registers, which is the
 reference of the port budgets. The sign-off constraints drive each clock pin
@@ -74,12 +74,12 @@ with ``BUFx4_ASAP7_75t_R``, whose delay is taken off the figures.
 =======  =======  =========  ========  =====  ======  ==============  ========  ==================
 Corner   Clock    Registers  Earliest  Mean   Latest  Partition pins  Pin slew  Driver (taken off)
 =======  =======  =========  ========  =====  ======  ==============  ========  ==================
-slow     clk      22172      565.9     624.7  734.2   266.3 to 306.7  43.2      15.4 / 17.5
-slow     reg_clk  125        626.7     667.4  707.8   -               14.1      1.4 / 1.9
-typical  clk      22172      405.1     447.4  536.1   194.1 to 227.8  28.5      9.5 / 10.9
-typical  reg_clk  125        434.9     463.1  491.2   -               9.5       0.9 / 1.2
-fast     clk      22172      310.3     344.6  423.0   151.4 to 181.9  20.5      6.7 / 7.6
-fast     reg_clk  125        324.8     346.1  367.3   -               6.9       0.7 / 0.9
+slow     clk      22301      490.9     541.2  625.3   188.8 to 216.4  22.5      5.0 / 7.1
+slow     reg_clk  125        519.2     552.4  586.0   -               14.2      1.5 / 2.0
+typical  clk      22301      369.8     404.6  478.1   150.9 to 173.6  15.2      3.3 / 4.7
+typical  reg_clk  125        383.4     407.9  432.6   -               9.6       1.0 / 1.3
+fast     clk      22301      296.1     325.7  393.3   129.2 to 148.9  11.5      2.6 / 3.6
+fast     reg_clk  125        302.4     321.6  341.0   -               7.0       0.7 / 1.0
 =======  =======  =========  ========  =====  ======  ==============  ========  ==================
 
 Inside each partition the registers lie 299.0 to 366.9 ps (slow), 219.2 to
@@ -91,24 +91,43 @@ without the 5% OCV.
 2.3 Balancing
 -------------
 
-The chip's tree must treat ``clk`` and ``reg_clk`` as sinks whose insertion
-delay is the mean above, and must balance that mean against the registers at
-the far end of each interface, because every port budget in section 3 counts
-from it. The two pins must also stay aligned with each other. Paths between
-the domains allow the skew of ``reg_clk`` against ``clk`` at the pins that
-the following table gives (from ST3), beyond the 30 ps and 8 ps of
-uncertainty that the block's constraints already hold.
+The port budgets of section 3.1 count from the mean register arrival of each
+clock, and the minimum delay of every port is 0 ps from it, because the
+sign-off constraints take a register clocked at that mean as the reference of
+every port. The chip's tree must therefore treat ``clk`` and ``reg_clk`` as
+sinks whose insertion delay is the mean of section 2.2 (for ``clk`` 541.2 ps
+slow, 404.6 ps typical and 325.7 ps fast, for ``reg_clk`` 552.4, 407.9 and
+321.6 ps), and must clock the far register of each interface at that time. A
+far register clocked ahead of the mean shortens the hold time of its inputs to
+the block by as much, and one clocked after it shortens the hold time of the
+block's outputs to it.
+
+The block's input paths already hold the delay that a 0 ps minimum delay asks
+for. The sign-off timer launches input data at the reference register's early
+clock arrival and captures it at the capture register's late arrival, with no
+common clock path credited between the two. The 5% derates on about 330 ps of
+insertion leave each input path about 30 to 40 ps short of hold at the fast
+corner (Run H1: hold census of the top, section 1), and hold buffers make it
+up: 1,465 on the AXI read data inputs, 618 on ``desc_*`` and 152 on the other
+inputs in B7 (Runs K0 to K8 and B3 to B7: the top's clock structure, section
+3).
+
+``reg_clk`` must reach its pin with each rising edge aligned with a rising
+edge of ``clk`` at its own pin. Paths between the domains allow the skew of
+``reg_clk`` against ``clk`` at the pins that the following table gives (B7),
+beyond the 30 ps and 8 ps of uncertainty that the block's constraints already
+hold.
 
 =======  ====================  ===================  ====================  ===================  ================  ==============
 Corner   clk to reg_clk setup  clk to reg_clk hold  reg_clk to clk setup  reg_clk to clk hold  reg_clk earliest  reg_clk latest
 =======  ====================  ===================  ====================  ===================  ================  ==============
-slow     285.7                 34.6                 471.2                 170.2                -186.4            +21.0
-typical  484.9                 30.1                 635.6                 96.4                 -106.4            +21.7
-fast     596.9                 29.2                 720.2                 55.6                 -62.5             +23.4
+slow     360.1                 93.1                 444.9                 124.6                -130.2            +90.1
+typical  541.4                 57.9                 609.8                 69.7                 -73.4             +55.9
+fast     636.7                 43.1                 703.1                 35.8                 -38.7             +41.4
 =======  ====================  ===================  ====================  ===================  ================  ==============
 
-``reg_clk`` may therefore reach its pin at most 21 ps after ``clk`` reaches
-its own, and at most 62 ps before it.
+The fast corner binds both sides, so ``reg_clk`` may reach its pin at most
+41.4 ps after ``clk`` reaches its own, and at most 38.7 ps before it.
 
 3 Ports
 =======
@@ -135,10 +154,11 @@ Interface          Edge   Clock     Input delay  Output delay  Load
 
 Every input, the clock pins included, is assumed driven by
 ``BUFx4_ASAP7_75t_R``, and every output to drive the load above. The input
-pins load their driver with 0.007 to 15.0 fF (``scan_in`` the most), ``clk``
-with 8.6 fF and ``rst_n`` with 4.7 fF. Outputs present 0.16 to 3.55 fF of
-their own. ``scan_in[53]`` and ``scan_out[53]`` belong to ``reg_clk`` and the
-other scan ports to ``clk``. The scan ports carry data only in shift mode.
+pins load their driver with 0.007 to 15.6 fF (``scan_in`` the most), ``clk``
+with 3.3 fF, ``rst_n`` with 12.0 fF and ``scan_en`` with 10.2 fF. The timed
+outputs present 0.16 to 0.64 fF of their own. ``scan_in[53]`` and
+``scan_out[53]`` belong to ``reg_clk`` and the other scan ports to ``clk``.
+The scan ports carry data only in shift mode.
 
 3.2 Pins
 --------
@@ -152,8 +172,8 @@ place is in the LEF. VDD and VSS are pins on M9 over the whole block.
 =========================================  =====  =====  =====  ===============
 Pins                                       Edge   Layer  Count  From - to (um)
 =========================================  =====  =====  =====  ===============
-``m_axi_*``                                North  M5     340    0.78 - 291.95
-``lit_*``                                  East   M4     266    180.40 - 286.57
+``m_axi_*``                                North  M5     340    0.78 - 281.58
+``lit_*``                                  East   M4     266    182.70 - 306.83
 ``s_axil_*``, ``desc_*``, clocks, resets   West   M4     240    175.50 - 317.29
 ``scan_in``, ``scan_out``, ``scan_en``     South  M5     109    188.75 - 199.50
 =========================================  =====  =====  =====  ===============
@@ -162,8 +182,9 @@ Pins                                       Edge   Layer  Count  From - to (um)
 ----------------------
 
 The following table gives the worst timing of each interface at its pins,
-against the clock at its clock pin, at each corner (from ST3, sign-off
-constraints). Setup and hold are the times by which data must arrive before
+against the clock at its clock pin, at each corner (B7, sign-off
+constraints). The scan ports are left out, because they carry data only in
+shift mode. Setup and hold are the times by which data must arrive before
 and stay after a clock edge at the clock pin. A negative setup lets data
 arrive after that edge, because the registers see the clock an insertion
 delay later. Outputs are given from the clock edge at the clock pin.
@@ -171,24 +192,24 @@ delay later. Outputs are given from the clock edge at the clock pin.
 =======  =========  =======  ======  ======  =====  =======  =============  ===============
 Corner   Interface  Clock    Inputs  Setup   Hold   Outputs  Latest output  Earliest output
 =======  =========  =======  ======  ======  =====  =======  =============  ===============
-slow     desc_*     clk      129     -189.6  516.3  1        904.7          758.6
-slow     lit_*      clk      1       -136.8  506.2  265      1061.2         724.5
-slow     m_axi_*    clk      266     -297.0  534.8  54       1010.1         699.3
-slow     reg_rst_n  reg_clk  1       -421.2  557.5  0        -              -
-slow     rst_n      clk      1       -347.5  478.7  0        -              -
-slow     s_axil_*   reg_clk  38      -250.4  565.1  37       1000.7         779.2
-typical  desc_*     clk      129     -142.2  372.5  1        644.0          540.0
-typical  lit_*      clk      1       -96.2   369.0  265      780.6          516.1
-typical  m_axi_*    clk      266     -217.3  384.3  54       738.8          499.8
-typical  reg_rst_n  reg_clk  1       -302.3  389.1  0        -              -
-typical  rst_n      clk      1       -262.7  352.5  0        -              -
-typical  s_axil_*   reg_clk  38      -185.5  396.0  37       679.9          537.2
-fast     desc_*     clk      129     -105.0  288.9  1        493.3          412.6
-fast     lit_*      clk      1       -67.2   288.2  265      618.6          394.9
-fast     m_axi_*    clk      266     -172.3  296.9  54       581.2          383.6
-fast     reg_rst_n  reg_clk  1       -229.7  293.8  0        -              -
-fast     rst_n      clk      1       -213.3  281.1  0        -              -
-fast     s_axil_*   reg_clk  38      -146.5  298.1  37       497.7          398.5
+slow     desc_*     clk      129     -189.5  413.4  1        891.5          664.5
+slow     lit_*      clk      1       -60.5   421.2  265      972.0          646.4
+slow     m_axi_*    clk      266     -180.0  434.1  54       927.4          652.8
+slow     reg_rst_n  reg_clk  1       -321.0  439.7  0        -              -
+slow     rst_n      clk      1       -288.0  406.5  0        -              -
+slow     s_axil_*   reg_clk  38      -75.2   446.8  37       830.4          655.0
+typical  desc_*     clk      129     -175.8  326.2  1        656.5          486.9
+typical  lit_*      clk      1       -59.4   320.4  265      715.7          472.7
+typical  m_axi_*    clk      266     -170.1  335.8  54       686.7          488.2
+typical  reg_rst_n  reg_clk  1       -255.1  335.3  0        -              -
+typical  rst_n      clk      1       -224.2  308.3  0        -              -
+typical  s_axil_*   reg_clk  38      -89.9   340.7  37       594.1          474.3
+fast     desc_*     clk      129     -159.3  273.9  1        522.9          384.5
+fast     lit_*      clk      1       -49.3   261.8  265      568.5          371.4
+fast     m_axi_*    clk      266     -158.4  279.9  54       550.7          388.3
+fast     reg_rst_n  reg_clk  1       -209.9  270.8  0        -              -
+fast     rst_n      clk      1       -188.8  254.2  0        -              -
+fast     s_axil_*   reg_clk  38      -90.4   272.9  37       454.4          367.5
 =======  =========  =======  ======  ======  =====  =======  =============  ===============
 
 Nineteen of the 73 ``m_axi_*`` output bits are constant (the fixed burst
@@ -286,7 +307,7 @@ by a register on its own clock, or meet its budget of section 3.1.
 6.1 Chains
 ----------
 
-Scan is full, with 63,157 scan flops on the 54 chains of the following
+Scan is full, with 63,286 scan flops on the 54 chains of the following
 table. ``scan_en`` high selects shift, and it also opens the five clock gates
 of the top and the five of each partition. Both clocks shift at 200 MHz. The
 scan flops have only an inverted output, so each chain inverts its data when
@@ -298,36 +319,36 @@ Chains        Clock     Flops     Content
 ============  ========  ========  =====================================
 0 to 39       clk       1,021 or  The partitions' chains, ten for each
                         1,022     copy, joined to the top's ports
-40 to 52      clk       1,705 or  The top's own ``clk`` registers
-                        1,706
+40 to 52      clk       1,715 or  The top's own ``clk`` registers
+                        1,716
 53            reg_clk   125       The register file
 ============  ========  ========  =====================================
 
 6.2 Scan enable
 ---------------
 
-``scan_en`` is held constant in both modes, so sign-off does not time it.
-Its tree was timed apart, from the ``scan_en`` pin, with the result in the
-following table (from ST3). Partition pins gives the arrival at the
-partitions' ``scan_en`` pins. Setup and hold are the times by which a change
-of ``scan_en`` must come before, and may come after, a clock edge at the
-clock pin.
+``scan_en`` is held constant in both modes, so sign-off does not time it. Its
+tree was timed apart, from the ``scan_en`` pin, with the result in the
+following table (B7). Partition pins gives the arrival at the partitions'
+``scan_en`` pins. Setup and hold are the times by which a change of
+``scan_en`` must come before, and may come after, a clock edge at the clock
+pin.
 
 =======  ===========  ========  ======  ==========  ===============  =======  ======  ======
 Corner   Enable pins  Earliest  Latest  Worst slew  Partition pins   Clock    Setup   Hold
 =======  ===========  ========  ======  ==========  ===============  =======  ======  ======
-slow     22302        107.3     3047.8  169.8       876.3 to 1951.9  clk      2540.0  574.1
-slow     22302        107.3     3047.8  169.8       876.3 to 1951.9  reg_clk  2047.1  -962.0
-typical  22302        76.1      2047.3  129.7       619.4 to 1312.4  clk      1679.2  411.2
-typical  22302        76.1      2047.3  129.7       619.4 to 1312.4  reg_clk  1353.9  -697.7
-fast     22302        57.6      1516.0  114.5       466.0 to 974.9   clk      1234.5  320.7
-fast     22302        57.6      1516.0  114.5       466.0 to 974.9   reg_clk  991.6   -533.8
+slow     22431        85.8      1834.9  174.5       644.5 to 1248.6  clk      1374.5  559.6
+slow     22431        85.8      1834.9  174.5       644.5 to 1248.6  reg_clk  1144.0  -242.9
+typical  22431        60.1      1236.6  143.0       456.3 to 850.1   clk      890.9   430.2
+typical  22431        60.1      1236.6  143.0       456.3 to 850.1   reg_clk  743.6   -163.9
+fast     22431        45.1      920.0   129.8       343.0 to 636.6   clk      646.8   358.5
+fast     22431        45.1      920.0   129.8       343.0 to 636.6   reg_clk  537.2   -116.4
 =======  ===========  ========  ======  ==========  ===============  =======  ======  ======
 
 Inside a partition the enable reaches its 10,220 enable pins 22.3 to
 864.0 ps after the partition's pin at the slow corner (593.1 ps typical,
 442.7 ps fast), with a worst slew of 216.0 ps (SP4 build). A change of
-``scan_en`` must therefore settle 2.6 ns before the next clock edge at the
+``scan_en`` must therefore settle 1.4 ns before the next clock edge at the
 slow corner, so shift and capture are separated by a slow tester cycle.
 
 7 Memories
@@ -350,7 +371,8 @@ The views are those of the ASAP7 platform of the installed flow. The
 release withdraws ``fakeram_256x128``, and no netlist, DEF or GDS of either
 level refers to it: the build derives its macro list from the installed kit
 without that shape and fails on any reference to it, and the release check
-found none in the final netlist, DEF and GDS of either level (run O2).
+found none in the final netlist, DEF and GDS of the partition (run O2) or of
+the B7 top.
 
 8 Known limits
 ==============
@@ -361,30 +383,29 @@ each with its figure and the run or build that gave it.
 ==============================================================  ==============================  ==========
 Limit                                                           Figure                          Run
 ==============================================================  ==============================  ==========
-The top's ``scan_en`` tree is a buffer chain, so scan enable    3,047.8 ps to the last enable   ST3 build
-changes only in slow tester cycles                              pin, 2,540 ps setup (slow)
+The top's ``scan_en`` tree is a buffer chain, so scan enable    1,834.9 ps to the last enable   B7 build
+changes only in slow tester cycles                              pin, 1,374.5 ps setup (slow)
 The partition's ``scan_en`` tree has a slow slew                216.0 ps at slow, limit 320 ps  SP4 build
-The ``BUFx4_ASAP7_75t_R`` that the constraints put on ``clk``   43.2 ps slew, 17.5 ps delay     ST3 build
-is weak for its 8.6 fF, and a stronger driver changes the       (slow)
-figures of section 2
-``reg_clk`` may lag ``clk`` only a little at the pins           21.0 ps (section 2.3)           ST3 build
-The mean of ``reg_clk``'s registers lies later than that of     42.7 ps slow, 15.7 ps typical,  ST3 build
-``clk``'s by more than the specification's 10 ps at the slow    1.5 ps fast
-and typical corners
-Clock-to-output arcs count the pin's own capacitance on their   Up to 12.6 ps early at slow     ST3 build
-load axis, so a timer that leaves it out reads them early       (``m_axi_arid[3]``)
+``reg_clk`` must stay close to ``clk`` at the pins              -38.7 to +41.4 ps at fast       B7 build
+                                                                (section 2.3)
+Counted from the pins, the mean of ``reg_clk``'s registers      11.2 ps slow, 3.3 ps typical,   B7 build
+lies later than that of ``clk``'s by more than the              -4.1 ps fast
+specification's 10 ps at the slow corner
+Clock-to-output arcs count the pin's own capacitance on their   Up to 2.3 ps early at slow      B7 build
+load axis, so a timer that leaves it out reads them early       (``s_axil_rdata[7]``)
 With ideal clocks the timer takes the clock tree path off the   About 345 ps at slow            SP4 build
 clock-to-output arcs, so the views are meant for propagated
 clocks
-Delay arcs hold nominal delays and need the chip's 5% OCV;      Up to 71.7 ps at slow           ST3 build
+Delay arcs hold nominal delays and need the chip's 5% OCV;      Up to 67.9 ps at slow           B7 build
 check arcs already hold it
-The memories' timing is a typical view with a 10% derate, and   All SRAM paths                  SP4, ST3
+The memories' timing is a typical view with a 10% derate, and   All SRAM paths                  SP4, B7
 their layout is absent, so figures at the SRAMs are estimates
 The drop at the partitions rests on the sign-off check's model  12.4 mV at ``u_partition_2``    ST3
 of a hardened block, which feeds its current at the middle of
 each supply pin
-The clock figures are from the tree of ST3, which is being      Sections 2 and 6.2              ST3
-redesigned
+The view check fails on B7 at one clock-to-output figure of     13.9 ps at typical              V2
+``m_axi_arvalid``, where its own timing reads the port early
+(section 9)
 ==============================================================  ==============================  ==========
 
 9 Checks of the views
@@ -411,30 +432,30 @@ The views and the sign-off reading differ by the terms of the following
 table, which the check takes into account as stated.
 
 ========================  ======================================  ===========================
-Term                      How the check treats it                 Largest (top, slow)
+Term                      How the check treats it                 Largest (top, slow, B7)
 ========================  ======================================  ===========================
 Clock uncertainty         Left out of both, because the chip's    30 ps setup, 8 ps hold
                           constraints add their own
-OCV                       Check arcs hold the 5% derates of the   71.7 ps on a clock-to-output
+OCV                       Check arcs hold the 5% derates of the   67.9 ps on a clock-to-output
                           constraints; delay arcs (clock tree     arc
                           paths, clock-to-output) are nominal,
                           so the check scales them by 0.95 and
                           1.05 as the chip's timer will
-Driving cells             The views have none; the check times    17.5 ps at the ``clk`` pin;
-                          from the pins and reads each table at   27.2 ps of slew effect on a
+Driving cells             The views have none; the check times    7.1 ps at the ``clk`` pin;
+                          from the pins and reads each table at   10.1 ps of slew effect on a
                           the slews that the drivers give         check
-Pin capacitance           Read with each output's load, as the    12.6 ps
+Pin capacitance           Read with each output's load, as the    2.3 ps
                           timer does
-Tables and rounding       Linear between the tables' slew and     3.1 ps (measured)
+Tables and rounding       Linear between the tables' slew and     2.9 ps (measured)
                           load indices, values to 0.01 ps
 ========================  ======================================  ===========================
 
-The tolerance is therefore set at 5 ps, which covers the largest residual,
-3.1 ps at the top's ``m_axi_rdata`` hold where the ``clk`` slew of 43 ps lies
-between table indices 40 and 80 ps, and stays a tenth of the 50 ps by which
-the check's self-test moves an arc. The largest differences that remained on
-the ST3 build, over every port and clock pin, are given in the following
-table in picoseconds.
+The tolerance is therefore set at 5 ps. It covers the largest residual on
+the B7 build, 2.9 ps at the top's ``rst_n`` setup, where the slew of 58 ps
+that the driving cell gives the pin lies between table indices 40 and 80 ps,
+and it stays a tenth of the 50 ps by which the check's self-test moves an
+arc. The largest differences on the B7 build (run V2), over every port and
+clock pin, are given in the following table in picoseconds.
 
 =================  ================  =================  ================
 Level              Corner            Sign-off reading   Views' reading
@@ -442,10 +463,23 @@ Level              Corner            Sign-off reading   Views' reading
 ``huf_partition``  slow              0.73               0.52
 ``huf_partition``  typical           0.54               0.43
 ``huf_partition``  fast              0.36               0.30
-``moguer_huf``     slow              3.08               1.22
-``moguer_huf``     typical           2.44               1.10
-``moguer_huf``     fast              2.14               0.97
+``moguer_huf``     slow              2.86               1.01
+``moguer_huf``     typical           13.90 (fails)      14.16 (fails)
+``moguer_huf``     fast              1.57               1.04
 =================  ================  =================  ================
+
+The check fails on B7 at one figure, the latest clock-to-output of
+``m_axi_arvalid`` at the typical corner. The view gives 684.2 ps as timed
+against the session's 670.3 ps in the sign-off reading, and the next largest
+difference at that corner is 2.31 ps (1.35 ps in the views' reading). The view
+is right and the session reads the port early. Two paths reach the port, from
+``u_fetch.ar_select`` and from the reset register ``rst_stage_n``. The second
+arrives later, at 679.5 ps in the views' reading, which the view matches
+within 0.6 ps. Its clock path shares more with the reference register, so it
+gets 37.4 ps of reconvergence credit against 18.2 ps and keeps more slack. The
+session takes the arrival of the path with the worst slack, so it reports
+665.9 ps there. The check stays failed on B7 until its session takes the
+latest arrival at each output.
 
 The check's self-test (``make view-check-selftest``, part of ``make
 selftest``) gives it a LEF with a pin on the wrong layer, one without a pin

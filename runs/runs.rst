@@ -65,6 +65,7 @@ B4     scratch     moguer_huf       final, GDS      0.0       0.0          0.0  
 B5     2d20c1a     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      8,987 hold buffers, balance 37 ps off
 B6     e18ca7c     moguer_huf       final, GDS      -7.6      -65.1        0.0        --        0      ar_select clocked 95 ps late
 B7     81952ff     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      82.4%, 10,622 hold buffers
+V2     0e7198d     both             view check      --        --           --         --        --     FAIL on the B7 build: m_axi_arvalid 13.9 ps at typical, else 2.9 ps
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -91,4 +92,6 @@ B7     81952ff     moguer_huf       final, GDS      0.0       0.0          0.0  
   ordered by leaf and the registered descriptor port.
 
 Run V1 is the view check on the build that ST3 signed off, read in place; its
-figures and tolerance are in the Chip Integration Notes, section 9.
+figures and tolerance are in the Chip Integration Notes, section 9. Run V2 is
+the same check on the B7 build, whose figures and single failure replaced
+V1's there.
