@@ -31,13 +31,17 @@ File                              Content
 ``LEVEL.shift.sdc``               Scan shift constraints
 ================================  ==================================================
 
-Figures below come from the top's layout B7 (commit 81952ff) on the
-partition that run SP4 signed off. Sign-off figures of the top are from its
-sign-off run ST4 on that layout, and those of the partition from SP4. Figures
-that the sign-off runs do not record were measured on the B7 build by the
-view check (section 9), which ``make view-check`` runs. It writes the tables
-of sections 2, 3.3 and 6.2 to ``view_check_clocks.rst`` in each level's check
-folder, so that they can be refreshed after a layout change.
+Figures below come from the top's layout B7 (commit 81952ff) on the partition
+that run SP4 signed off. Sign-off figures of the top are from its sign-off run
+ST4 on that layout, and those of the partition from SP4. ST4 passed every
+check but the level check, which failed because ``rtl/huf_desc_queue.sv``
+changed after SP4 (the registered descriptor port), so the top is not signed
+off until the partition's sign-off is run again on the current sources.
+
+Figures that the sign-off runs do not record were measured on the B7 build by
+the view check (section 9), which ``make view-check`` runs. It writes the
+tables of sections 2, 3.3 and 6.2 to ``view_check_clocks.rst`` in each level's
+check folder, so that they can be refreshed after a layout change.
 
 2 Clocks
 ========
@@ -270,12 +274,12 @@ following table.
 Level              Share  VDD               VSS               Run
 =================  =====  ================  ================  =====
 ``huf_partition``  1.0%   0.158% (1.11 mV)  0.174% (1.22 mV)  SP4
-``moguer_huf``     2.0%   1.777% (12.4 mV)  1.622% (11.4 mV)  ST3
-Sum                3.0%   1.935%            1.796%
+``moguer_huf``     2.0%   1.777% (12.4 mV)  1.624% (11.4 mV)  ST4
+Sum                3.0%   1.935%            1.798%
 =================  =====  ================  ================  =====
 
-The partition draws 96.7 mW, and the whole block 492.7 mW, on the workload
-at the typical corner (SP4, ST3).
+The partition draws 96.7 mW, and the whole block 491.9 mW, on the workload
+at the typical corner (SP4, ST4).
 
 5 Resets
 ========
@@ -400,7 +404,7 @@ Delay arcs hold nominal delays and need the chip's 5% OCV;      Up to 67.9 ps at
 check arcs already hold it
 The memories' timing is a typical view with a 10% derate, and   All SRAM paths                  SP4, B7
 their layout is absent, so figures at the SRAMs are estimates
-The drop at the partitions rests on the sign-off check's model  12.4 mV at ``u_partition_2``    ST3
+The drop at the partitions rests on the sign-off check's model  12.4 mV at ``u_partition_2``    ST4
 of a hardened block, which feeds its current at the middle of
 each supply pin
 The view check fails on B7 at one clock-to-output figure of     13.9 ps at typical              V2
