@@ -68,6 +68,7 @@ B7     81952ff     moguer_huf       final, GDS      0.0       0.0          0.0  
 M3a    67be216     moguer_huf       mutants         --        --           --         --        --     26 of 30 all, 16 of 20 control
 M3b    6d34ca3     moguer_huf       mutants         --        --           --         --        --     26 of 30 all, 19 of 20 control
 FT1    e3dfc8e     moguer_huf       faults          --        --           --         --        --     12 of 12 review faults caught
+V2     0e7198d     both             view check      --        --           --         --        --     FAIL on the B7 build: m_axi_arvalid 13.9 ps at typical, else 2.9 ps
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -96,4 +97,6 @@ FT1    e3dfc8e     moguer_huf       faults          --        --           --   
   ordered by leaf and the registered descriptor port.
 
 Run V1 is the view check on the build that ST3 signed off, read in place; its
-figures and tolerance are in the Chip Integration Notes, section 9.
+figures and tolerance are in the Chip Integration Notes, section 9. Run V2 is
+the same check on the B7 build, whose figures and single failure replaced
+V1's there.
