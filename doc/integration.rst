@@ -407,9 +407,6 @@ their layout is absent, so figures at the SRAMs are estimates
 The drop at the partitions rests on the sign-off check's model  12.4 mV at ``u_partition_2``    ST4
 of a hardened block, which feeds its current at the middle of
 each supply pin
-The view check fails on B7 at one clock-to-output figure of     13.9 ps at typical              V2
-``m_axi_arvalid``, where its own timing reads the port early
-(section 9)
 ==============================================================  ==============================  ==========
 
 9 Checks of the views
@@ -458,7 +455,7 @@ The tolerance is therefore set at 5 ps. It covers the largest residual on
 the B7 build, 2.9 ps at the top's ``rst_n`` setup, where the slew of 58 ps
 that the driving cell gives the pin lies between table indices 40 and 80 ps,
 and it stays a tenth of the 50 ps by which the check's self-test moves an
-arc. The largest differences on the B7 build (run V2), over every port and
+arc. The largest differences on the B7 build (run V3), over every port and
 clock pin, are given in the following table in picoseconds.
 
 =================  ================  =================  ================
@@ -468,22 +465,16 @@ Level              Corner            Sign-off reading   Views' reading
 ``huf_partition``  typical           0.54               0.43
 ``huf_partition``  fast              0.36               0.30
 ``moguer_huf``     slow              2.86               1.01
-``moguer_huf``     typical           13.90 (fails)      14.16 (fails)
+``moguer_huf``     typical           2.31               1.35
 ``moguer_huf``     fast              1.57               1.04
 =================  ================  =================  ================
 
-The check fails on B7 at one figure, the latest clock-to-output of
-``m_axi_arvalid`` at the typical corner. The view gives 684.2 ps as timed
-against the session's 670.3 ps in the sign-off reading, and the next largest
-difference at that corner is 2.31 ps (1.35 ps in the views' reading). The view
-is right and the session reads the port early. Two paths reach the port, from
-``u_fetch.ar_select`` and from the reset register ``rst_stage_n``. The second
-arrives later, at 679.5 ps in the views' reading, which the view matches
-within 0.6 ps. Its clock path shares more with the reference register, so it
-gets 37.4 ps of reconvergence credit against 18.2 ps and keeps more slack. The
-session takes the arrival of the path with the worst slack, so it reports
-665.9 ps there. The check stays failed on B7 until its session takes the
-latest arrival at each output.
+Two paths can reach an output with different reconvergence credit, so the
+one with the least slack need not arrive last. At the top's ``m_axi_arvalid``
+the path from ``rst_stage_n`` arrives 13.9 ps after the one from
+``u_fetch.ar_select`` at the typical corner while keeping more slack (run
+V2, which failed there). The check therefore reads up to 64 paths an output
+and keeps the latest and the earliest arrival, as the views do.
 
 The check's self-test (``make view-check-selftest``, part of ``make
 selftest``) gives it a LEF with a pin on the wrong layer, one without a pin
