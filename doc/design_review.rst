@@ -76,8 +76,9 @@ The findings are listed in the following table.
      - Serious
      - Each lane counts outstanding reads, discards late data and is idle only
        at zero.
-     - ``errors`` (early stop with many lines to read, then a valid block in the
-       same slot; read error mid-stream)
+     - ``backpressure`` (a lane idle with reads out takes the next block and
+       the slot hangs), ``errors`` (early stop with many lines to read, then a
+       valid block in the same slot; read error mid-stream)
    * - 6
      - A descriptor offered as ``rst_n`` falls is accepted at the edge that
        clears the queue and never produces a block.

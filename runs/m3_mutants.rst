@@ -110,6 +110,15 @@ both above the 7,000 target. The workload is now held to at least 9,400, and
 the tiny run, which checked no figure, to at least 1,050 (1,113 measured,
 981 with the slow builder).
 
+On the registered descriptor port (commit e18ca7c) two faults needed
+changes (run FT2, 12 of 12 caught after them). The patch of finding 6 no
+longer applied and was written again for the new lines. The fault of
+finding 5 (a lane idle while reads of its stream are out) no longer fails
+``errors``: the next block of the slot now arrives a cycle later, after the
+late lines have drained. It fails ``backpressure``, where the slot hangs, so
+the fault and the review name that run first. The ``errors`` case has lost
+that sensitivity, and no new case restores it yet.
+
 4 Figures
 =========
 

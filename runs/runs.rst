@@ -68,6 +68,7 @@ B7     81952ff     moguer_huf       final, GDS      0.0       0.0          0.0  
 M3a    67be216     moguer_huf       mutants         --        --           --         --        --     26 of 30 all, 16 of 20 control
 M3b    6d34ca3     moguer_huf       mutants         --        --           --         --        --     26 of 30 all, 19 of 20 control
 FT1    e3dfc8e     moguer_huf       faults          --        --           --         --        --     12 of 12 review faults caught
+FT2    HEAD        moguer_huf       faults          --        --           --         --        --     12 of 12 on the registered descriptor port
 V2     0e7198d     both             view check      --        --           --         --        --     FAIL on the B7 build: m_axi_arvalid 13.9 ps at typical, else 2.9 ps
 V3     b07b0de     moguer_huf       view check      --        --           --         --        --     PASS on the B7 build, worst 2.9 ps of 5
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================

@@ -131,7 +131,7 @@ fails = "bench:run/test=reject"
 [[fault]]
 name  = "idle_with_reads_out"
 patch = "tests/faults/idle_with_reads_out.patch"
-fails = "bench:run/test=errors"
+fails = "bench:run/test=backpressure"
 
 [[fault]]
 name  = "ready_behind_reset"
