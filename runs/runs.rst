@@ -65,10 +65,11 @@ B4     scratch     moguer_huf       final, GDS      0.0       0.0          0.0  
 B5     2d20c1a     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      8,987 hold buffers, balance 37 ps off
 B6     e18ca7c     moguer_huf       final, GDS      -7.6      -65.1        0.0        --        0      ar_select clocked 95 ps late
 B7     81952ff     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      82.4%, 10,622 hold buffers
+ST4    81952ff     moguer_huf       sign-off        +28.0     0            +20.6      --        0      28 pass, levels failed: SP4 predates e18ca7c
 M3a    67be216     moguer_huf       mutants         --        --           --         --        --     26 of 30 all, 16 of 20 control
 M3b    6d34ca3     moguer_huf       mutants         --        --           --         --        --     26 of 30 all, 19 of 20 control
 FT1    e3dfc8e     moguer_huf       faults          --        --           --         --        --     12 of 12 review faults caught
-FT2    HEAD        moguer_huf       faults          --        --           --         --        --     12 of 12 on the registered descriptor port
+FT2    333a7fd     moguer_huf       faults          --        --           --         --        --     12 of 12 on the registered descriptor port
 V2     0e7198d     both             view check      --        --           --         --        --     FAIL on the B7 build: m_axi_arvalid 13.9 ps at typical, else 2.9 ps
 V3     b07b0de     moguer_huf       view check      --        --           --         --        --     PASS on the B7 build, worst 2.9 ps of 5
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================

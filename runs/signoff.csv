@@ -1,12 +1,12 @@
 name,figure,value
-huf_partition,bench_cycles,47836
-huf_partition,bench_idle_end_ns,47674
-huf_partition,bench_idle_start_ns,45676
+huf_partition,bench_cycles,48281
+huf_partition,bench_idle_end_ns,48098
+huf_partition,bench_idle_start_ns,46100
 huf_partition,bench_lanes,4
-huf_partition,bench_literals_per_kcycle,9658
-huf_partition,bench_load_end_ns,45638
+huf_partition,bench_literals_per_kcycle,9569
+huf_partition,bench_load_end_ns,46062
 huf_partition,bench_load_start_ns,98
-huf_partition,bench_tiny_literals_per_kcycle,1113
+huf_partition,bench_tiny_literals_per_kcycle,1107
 huf_partition,cell_area_um2,7255.72
 huf_partition,core_area_um2,28934
 huf_partition,die_area_um2,29673.5
@@ -19,24 +19,24 @@ huf_partition,setup_slack_ns,0.086758
 huf_partition,synth_cells,40108
 huf_partition,timed_endpoints,43880
 huf_partition,wire_length_um,367111
-moguer_huf,bench_cycles,47836
-moguer_huf,bench_idle_end_ns,47674
-moguer_huf,bench_idle_start_ns,45676
+moguer_huf,bench_cycles,48281
+moguer_huf,bench_idle_end_ns,48098
+moguer_huf,bench_idle_start_ns,46100
 moguer_huf,bench_lanes,4
-moguer_huf,bench_literals_per_kcycle,9658
-moguer_huf,bench_load_end_ns,45638
+moguer_huf,bench_literals_per_kcycle,9569
+moguer_huf,bench_load_end_ns,46062
 moguer_huf,bench_load_start_ns,98
-moguer_huf,bench_tiny_literals_per_kcycle,1113
-moguer_huf,cell_area_um2,17890.4
+moguer_huf,bench_tiny_literals_per_kcycle,1107
+moguer_huf,cell_area_um2,17007.5
 moguer_huf,core_area_um2,192247
 moguer_huf,die_area_um2,196087
 moguer_huf,excepted_endpoints,0
 moguer_huf,exceptions,2
-moguer_huf,hold_slack_ns,0.016946
-moguer_huf,literals_per_kcycle_per_lane,2414.5
+moguer_huf,hold_slack_ns,0.02055
+moguer_huf,literals_per_kcycle_per_lane,2392.25
 moguer_huf,period_ns,0.952
-moguer_huf,power_mw,492.737
-moguer_huf,setup_slack_ns,0.016831
-moguer_huf,synth_cells,81398
-moguer_huf,timed_endpoints,99062
-moguer_huf,wire_length_um,1.67479e+06
+moguer_huf,power_mw,491.863
+moguer_huf,setup_slack_ns,0.027982
+moguer_huf,synth_cells,81590
+moguer_huf,timed_endpoints,99578
+moguer_huf,wire_length_um,1.60209e+06
