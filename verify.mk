@@ -339,13 +339,15 @@ signoff:
 
 # The function checks and the layout share no files, so they run side by
 # side: the sign-off command's checks on 8 threads and each layout stage on
-# 4. The checks of the built layouts follow.
+# 4. The checks of the built layouts follow, and then the self-tests, which
+# spoil copies of the layouts and of the own checks' files.
 ci:
 	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout ci-model
 	@$(MAKE) --no-print-directory -j 2 --output-sync=target own-checks early-check
+	@$(MAKE) --no-print-directory selftest
 
 ci-function: bench-check
 ci-layout: flow-check
-ci-model: model-check formal selftest
+ci-model: model-check formal
 
 .PHONY: model-check bench-check flow-check early-check ci ci-function ci-layout ci-model
