@@ -156,6 +156,30 @@ Clock power, typical                     14.2 mW         13.1 mW
 Instances                                290,296         292,634
 =======================================  ==============  ==============
 
+The sign-off command's own figures of the two layouts (runs ST3 and ST4) are
+given in the following table. The skew at port registers rose because the
+north band's registers now stand 13 to 17 ps after the mean.
+
+=======================================  ==============  ==============
+Sign-off figure                          ST3             ST4
+=======================================  ==============  ==============
+Setup / hold slack                       +16.8 / +16.9   +28.0 / +20.6
+Clock latency (report)                   672 ps          552 ps
+Clock arrival, slow / typical / fast     646 / 463 /     545 / 408 /
+                                         357 ps          329 ps
+Clock skew                               81.8 ps         59.7 ps
+Skew at port registers                   16.4 ps         43.9 ps
+Clock-pin slew, typical                  31.3 ps         34.4 ps
+Clock power (workload)                   9.49 mW         8.75 mW
+Power (workload)                         492.7 mW        491.9 mW
+Cells placed (top's own)                 126,203         116,294
+=======================================  ==============  ==============
+
+The idle-power check on B7 gives 15.79 mW idle against 108.67 mW under load,
+14.53% (run IP2), against 14.64% on ST3's layout (IP1). The top's own logic
+draws 15.43 mW of the idle figure, most of it in its clock tree, which keeps
+running while no block is in flight.
+
 5 Registered descriptor port
 ============================
 

@@ -66,6 +66,7 @@ B5     2d20c1a     moguer_huf       final, GDS      0.0       0.0          0.0  
 B6     e18ca7c     moguer_huf       final, GDS      -7.6      -65.1        0.0        --        0      ar_select clocked 95 ps late
 B7     81952ff     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      82.4%, 10,622 hold buffers
 ST4    81952ff     moguer_huf       sign-off        +28.0     0            +20.6      --        0      28 pass, levels failed: SP4 predates e18ca7c
+IP2    81952ff     both             idle power      --        --           --         --        --     idle 14.53% on the B7 layout
 M3a    67be216     moguer_huf       mutants         --        --           --         --        --     26 of 30 all, 16 of 20 control
 M3b    6d34ca3     moguer_huf       mutants         --        --           --         --        --     26 of 30 all, 19 of 20 control
 FT1    e3dfc8e     moguer_huf       faults          --        --           --         --        --     12 of 12 review faults caught
