@@ -48,6 +48,7 @@ proc order_chains_by_leaf {scan_in_ports reset_ports hop_buffer {bin_um 40} {far
     set hops_before 0
     set hops_after 0
     set old_nets {}
+    set new_orders [dict create]
     set length_before 0
     set length_after 0
     set ::longest_hop {0 ""}
@@ -108,22 +109,17 @@ proc order_chains_by_leaf {scan_in_ports reset_ports hop_buffer {bin_um 40} {far
             set previous_leaf $leaf
         }
 
+        dict set new_orders $scan_in $ordered
+
         # the chain's output follows its new last flop
         set new_last_net [[[lindex $ordered end] findITerm QN] getNet]
         if {$new_last_net ne $last_net} {
-            foreach iterm [$last_net getITerms] {
-                set cell [$iterm getInst]
-                if {[$iterm isOutputSignal] || [[$cell getMaster] getName] eq ""} continue
-                if {[string match SDFH* [[$cell getMaster] getName]]} continue
-                if {[chain_output_cell $cell]} {
-                    $iterm disconnect
-                    $iterm connect $new_last_net
-                }
+            set entry [scan_out_entry [string map {scan_in scan_out} $scan_in] $last_net]
+            if {$entry eq ""} {
+                error "scan: [string map {scan_in scan_out} $scan_in] is not reached from the chain's last flop"
             }
-            foreach bterm [$last_net getBTerms] {
-                $bterm disconnect
-                $bterm connect $new_last_net
-            }
+            $entry disconnect
+            $entry connect $new_last_net
         }
     }
     remove_unloaded_buffers $old_nets
@@ -142,6 +138,7 @@ proc order_chains_by_leaf {scan_in_ports reset_ports hop_buffer {bin_um 40} {far
         incr buffered
     }
     puts "scan: $buffered hops over [micron $far] um buffered at their flop"
+    check_chain_orders $new_orders
     puts "scan: chains take their flops leaf by leaf, $hops_before leaf changes before, $hops_after after"
     puts [format "scan: chain wire %.0f um before, %.0f um after, longest hop %.1f um at %s" \
         [micron $length_before] [micron $length_after] [micron [lindex $::longest_hop 0]] [lindex $::longest_hop 1]]
@@ -187,26 +184,48 @@ proc nearest_order {flops start} {
     return $ordered
 }
 
-# A buffer or inverter on the way to a scan output port.
-proc chain_output_cell {cell} {
-    set output ""
-    foreach iterm [$cell getITerms] {
-        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+# Each chain, traced again from its input port, must hold the new order
+# and end on its output port.
+proc check_chain_orders {orders} {
+    set block [ord::get_db_block]
+    set next [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set previous [chain_predecessor $inst]
+        if {$previous ne ""} { dict set next $previous $inst }
     }
-    for {set depth 0} {$depth < 8 && $output ne "" && $output ne "NULL"} {incr depth} {
-        foreach bterm [$output getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} { return 1 }
+    dict for {scan_in ordered} $orders {
+        set traced {}
+        set current $scan_in
+        while {[dict exists $next $current]} {
+            set current [dict get $next $current]
+            lappend traced $current
         }
-        set loads [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
-        if {[llength $loads] != 1} { return 0 }
-        set load [lindex $loads 0]
-        set next_output ""
-        foreach iterm [[$load getInst] getITerms] {
-            if {[$iterm isOutputSignal]} { set next_output [$iterm getNet] }
+        set last_net [[[lindex $traced end] findITerm QN] getNet]
+        if {$traced ne $ordered || [scan_out_entry [string map {scan_in scan_out} $scan_in] $last_net] eq ""} {
+            error "scan: chain $scan_in does not trace to its new order and its output port"
         }
-        set output $next_output
     }
-    return 0
+    puts "scan: [dict size $orders] chains traced again from their ports in their new order"
+}
+
+# The terminal that takes a scan output port's signal from the net of its
+# chain's last flop: the port itself, or the input of the first buffer or
+# inverter on the way to it.
+proc scan_out_entry {port_name last_net} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port_name]
+    set net [$bterm getNet]
+    if {$net eq $last_net} { return $bterm }
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq ""} { return "" }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} { return "" }
+        if {[$input getNet] eq $last_net} { return $input }
+        set net [$input getNet]
+    }
+    return ""
 }
 
 # Buffers and inverters that the new order leaves without a load, traced
