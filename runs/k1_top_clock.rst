@@ -108,6 +108,22 @@ Its leaf had been moved into the north band, at the end of a long wire from
 a branch of 26 loads. The moved leaves of a branch now get a buffer of their
 own beside the branch (two branches in B7), and B7 met every figure.
 
+The scan shift check on B7 (in a clean run of CI) found four of the top's
+fourteen chains broken::
+
+    miss: moguer_huf chain scan_in[50]: \g_bnd[3].rsp_data_q[146]$_DFFE_PP_ forks to \g_bnd[3].rsp_data_q[50]$_DFFE_PP_.SI, scan_out[50]
+    miss: 3316 flops on no chain, first \g_bnd[1].cmd_addr_q[21]$_DFFE_PP_
+
+The new order had moved a chain's scan output to its new last flop only
+where every net on the way to the port had one load, so chains 43, 47, 49
+and 50 kept their output on the old last flop. The clock stage now traces
+back from each scan output port to the old last flop's net, moves that
+terminal, and stops with an error unless every chain traces from its input
+port in its new order to its output port (commit 501c6d0; seen failing on
+the old behaviour). B7 and ST4 carry the broken chains; B8 is B7 with the
+fix, and the sign-off command, which does not trace chains, passed B7
+all the same.
+
 3 Hold by class
 ===============
 
