@@ -111,15 +111,16 @@ proc order_chains_by_leaf {scan_in_ports reset_ports hop_buffer {bin_um 40} {far
 
         dict set new_orders $scan_in $ordered
 
-        # the chain's output follows its new last flop
+        # The chain's output port moves to its new last flop. The buffers that
+        # led to it from the old last flop can also drive that flop's own
+        # loads, so the port is moved, not the buffers, and those left
+        # without a load are removed below.
         set new_last_net [[[lindex $ordered end] findITerm QN] getNet]
         if {$new_last_net ne $last_net} {
-            set entry [scan_out_entry [string map {scan_in scan_out} $scan_in] $last_net]
-            if {$entry eq ""} {
-                error "scan: [string map {scan_in scan_out} $scan_in] is not reached from the chain's last flop"
-            }
-            $entry disconnect
-            $entry connect $new_last_net
+            set port [$block findBTerm [string map {scan_in scan_out} $scan_in]]
+            lappend old_nets [$port getNet]
+            $port disconnect
+            $port connect $new_last_net
         }
     }
     remove_unloaded_buffers $old_nets
