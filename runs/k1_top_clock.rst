@@ -120,9 +120,15 @@ and 50 kept their output on the old last flop. The clock stage now traces
 back from each scan output port to the old last flop's net, moves that
 terminal, and stops with an error unless every chain traces from its input
 port in its new order to its output port (commit 501c6d0; seen failing on
-the old behaviour). B7 and ST4 carry the broken chains; B8 is B7 with the
-fix, and the sign-off command, which does not trace chains, passed B7
-all the same.
+the old behaviour). B7 and ST4 carry the broken chains, and the sign-off
+command, which does not trace chains, passed B7 all the same.
+
+That fix moved the input of the first buffer after the old last flop. On B8
+the own equivalence proof failed at ``u_partition_2.fetch_rsp_data[97]``,
+because such a buffer also drove the old last flop's own loads, which then
+took the new last flop's value. The port itself now moves to the new last
+flop's net, and the buffers that only led to it are removed (commit
+93f5ff3, layout B9).
 
 3 Hold by class
 ===============
