@@ -75,6 +75,8 @@ B5    2d20c1a     B3, no hold repair at global route   0.0       0.0       508/3
 B6    e18ca7c     B5, balance on extracted arrivals,   -7.6      0.0       --        10,386
                   registered descriptor port
 B7    81952ff     B6, feed buffers for moved leaves    0.0       0.0       547/329   10,622
+B8    501c6d0     B7, chain outputs moved (broken)     0.0       0.0       --        --
+B9    93f5ff3     B7, chain output ports moved         0.0       0.0       --/331    11,312
 ====  ==========  ===================================  ========  ========  ========  ===========
 
 Setup and hold in this table are the flow's own figures on extracted wires
@@ -136,19 +138,19 @@ flop's net, and the buffers that only led to it are removed (commit
 The hold buffers of the final databases by path class are given in the
 following table (``make hold-census``, fast corner, function mode).
 
-================  ======  ======  ======
-Class             ST3     B5      B7
-================  ======  ======  ======
-AXI read data in  1,214   847     1,465
-Descriptors in    600     577     618
-Other ports       151     161     152
-Partition in/out  27      90      609
-``reg_clk``/clk   113     258     141
-clk internal      7,165   3,072   3,162
-SRAM inputs       395     373     250
-Scan chain        11,367  3,619   4,229
-All               21,059  8,987   10,622
-================  ======  ======  ======
+================  ======  ======  ======  ======
+Class             ST3     B5      B7      B9
+================  ======  ======  ======  ======
+AXI read data in  1,214   847     1,465   1,468
+Descriptors in    600     577     618     616
+Other ports       151     161     152     143
+Partition in/out  27      90      609     623
+``reg_clk``/clk   113     258     141     133
+clk internal      7,165   3,072   3,162   3,850
+SRAM inputs       395     373     250     253
+Scan chain        11,367  3,619   4,229   4,226
+All               21,059  8,987   10,622  11,312
+================  ======  ======  ======  ======
 
 The port classes keep their need. Their budgets hold the minimum delay at
 0 ps from the mean arrival, while the capture register is taken at its late

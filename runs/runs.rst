@@ -67,6 +67,15 @@ B6     e18ca7c     moguer_huf       final, GDS      -7.6      -65.1        0.0  
 B7     81952ff     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      82.4%, 10,622 hold buffers
 ST4    81952ff     moguer_huf       sign-off        +28.0     0            +20.6      --        0      28 pass, levels failed: SP4 predates e18ca7c
 IP2    81952ff     both             idle power      --        --           --         --        --     idle 14.53% on the B7 layout
+R0     a26a383     both             release         --        --           --         --        --     stopped in the top's sign-off when C4 found the chains
+SP5    a26a383     huf_partition    sign-off        +86.8     0            +10.4      --        0      SIGNOFF PASS with --release, 29 checks
+C3     a26a383     both             CI run          --        --           --         --        --     failed: self-tests ran before the layouts (12 min)
+C4     c5b4482     both             CI run          --        --           --         --        --     failed: scan shift, four top chains broken on B7 (23 min)
+B8     501c6d0     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      own equivalence failed at u_partition_2
+O3     501c6d0     both             own checks      --        --           --         --        --     failed: equivalence of the top
+ST5    501c6d0     moguer_huf       sign-off        --        --           --         --        --     stopped when O3 failed
+B9     93f5ff3     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      82.4%, 11,312 hold buffers
+O4     93f5ff3     both             own checks      +13.8     0            +10.4      --        --     all pass, idle 14.53%, 54 chains
 M3a    67be216     moguer_huf       mutants         --        --           --         --        --     26 of 30 all, 16 of 20 control
 M3b    6d34ca3     moguer_huf       mutants         --        --           --         --        --     26 of 30 all, 19 of 20 control
 FT1    e3dfc8e     moguer_huf       faults          --        --           --         --        --     12 of 12 review faults caught
