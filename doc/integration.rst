@@ -33,10 +33,11 @@ File                              Content
 
 Figures below come from the top's layout B7 (commit 81952ff) on the partition
 that run SP4 signed off. Sign-off figures of the top are from its sign-off run
-ST4 on that layout, and those of the partition from SP4. ST4 passed every
-check but the level check, which failed because ``rtl/huf_desc_queue.sv``
-changed after SP4 (the registered descriptor port), so the top is not signed
-off until the partition's sign-off is run again on the current sources.
+ST4 on that layout, and those of the partition from SP4. The layout that is
+signed off and handed over is B9 (commit 93f5ff3, run ST6 on the partition
+run SP5). It differs from B7 in the ends of four scan chains and the repair
+that followed, and its register means lie within 2 ps of B7's at the fast
+corner (330.5 against 328.8 ps).
 
 Figures that the sign-off runs do not record were measured on the B7 build by
 the view check (section 9), which ``make view-check`` runs. It writes the
