@@ -76,6 +76,7 @@ O3     501c6d0     both             own checks      --        --           --   
 ST5    501c6d0     moguer_huf       sign-off        --        --           --         --        --     stopped when O3 failed
 B9     93f5ff3     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      82.4%, 11,312 hold buffers
 O4     93f5ff3     both             own checks      +13.8     0            +10.4      --        --     all pass, idle 14.53%, 54 chains
+ST6    93f5ff3     moguer_huf       sign-off        +19.6     0            +18.4      --        0      SIGNOFF PASS, 30 checks, drop 1.77%
 C5     3ad000b     both             CI run          --        --           --         --        --     pass, clean clone, empty HOME, 29 min beside ST6
 M3a    67be216     moguer_huf       mutants         --        --           --         --        --     26 of 30 all, 16 of 20 control
 M3b    6d34ca3     moguer_huf       mutants         --        --           --         --        --     26 of 30 all, 19 of 20 control
