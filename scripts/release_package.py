@@ -32,6 +32,7 @@ VERDICTS = {
     "release_check":  r"^release_check: PASS\b",
     "scan_shift":     r"^result\s+PASS$",
     "utilization":    r"^utilization: PASS$",
+    "view_check":     r"^view_check: \S+ PASS$",
     "vt_share":       r"^vt_share: PASS$",
     "xcheck_netlist": r"^PASS: xcheck \S+ netlist$",
     "xcheck_rtl":     r"^PASS: xcheck \S+ rtl$",

@@ -21,7 +21,7 @@ SCRIPT = ROOT / "scripts" / "release_package.py"
 LEVELS = ("huf_partition", "moguer_huf")
 MACROS = {"huf_partition": ["fakeram_256x64"], "moguer_huf": ["huf_partition", "fakeram7_256x256"]}
 CHECKS = {
-    "huf_partition": ["equiv", "release_check", "scan_shift", "utilization", "vt_share",
+    "huf_partition": ["equiv", "release_check", "scan_shift", "utilization", "view_check", "vt_share",
                       "xcheck_rtl", "xcheck_netlist"],
 }
 CHECKS["moguer_huf"] = CHECKS["huf_partition"] + ["flat_timing", "idle_power"]
@@ -30,6 +30,7 @@ PASS_LINES = {
     "release_check": "release_check: PASS, none refers to the withdrawn shape",
     "scan_shift": "result       PASS",
     "utilization": "utilization: PASS",
+    "view_check": "view_check: {level} PASS",
     "vt_share": "vt_share: PASS",
     "xcheck_rtl": "PASS: xcheck {level} rtl",
     "xcheck_netlist": "PASS: xcheck {level} netlist",
