@@ -31,18 +31,16 @@ File                              Content
 ``LEVEL.shift.sdc``               Scan shift constraints
 ================================  ==================================================
 
-Figures below come from the top's layout B7 (commit 81952ff) on the partition
-that run SP4 signed off. Sign-off figures of the top are from its sign-off run
-ST4 on that layout, and those of the partition from SP4. The layout that is
-signed off and handed over is B9 (commit 93f5ff3, run ST6 on the partition
-run SP5). It differs from B7 in the ends of four scan chains and the repair
-that followed, and its register means lie within 2 ps of B7's at the fast
-corner (330.5 against 328.8 ps).
-
-Figures that the sign-off runs do not record were measured on the B7 build by
-the view check (section 9), which ``make view-check`` runs. It writes the
-tables of sections 2, 3.3 and 6.2 to ``view_check_clocks.rst`` in each level's
-check folder, so that they can be refreshed after a layout change.
+Figures below come from the release run RL2 (commit 489deca), which built
+both levels from RTL to GDS in a clean checkout and signed them off with the
+release bars. Its layouts are B9 at the top and the partition that runs SP4
+and SP5 signed off: the GDS files that RL2 built are byte-identical to those
+of B9 and SP5. Sign-off figures are those of RL2's sign-off runs, and the
+figures that the sign-off runs do not record were measured on the RL2 build
+by the view check (section 9), which ``make view-check`` runs and the
+release package holds. It writes the tables of sections 2, 3.3 and 6.2 to
+``view_check_clocks.rst`` in each level's check folder, so that they can be
+refreshed after a layout change.
 
 2 Clocks
 ========
@@ -70,7 +68,7 @@ at 200 MHz with rising edges together.
 -------------------
 
 The insertion delay of each clock, from the clock pin to the register clock
-pins, is given at each corner in the following table (B7). Earliest and
+pins, is given at each corner in the following table (RL2). Earliest and
 latest include the partitions' registers, through the partitions' own clock
 tree arcs. The mean is that of the top's own registers, which is the
 reference of the port budgets. The sign-off constraints drive each clock pin
@@ -79,17 +77,17 @@ with ``BUFx4_ASAP7_75t_R``, whose delay is taken off the figures.
 =======  =======  =========  ========  =====  ======  ==============  ========  ==================
 Corner   Clock    Registers  Earliest  Mean   Latest  Partition pins  Pin slew  Driver (taken off)
 =======  =======  =========  ========  =====  ======  ==============  ========  ==================
-slow     clk      22301      490.9     541.2  625.3   188.8 to 216.4  22.5      5.0 / 7.1
-slow     reg_clk  125        519.2     552.4  586.0   -               14.2      1.5 / 2.0
-typical  clk      22301      369.8     404.6  478.1   150.9 to 173.6  15.2      3.3 / 4.7
-typical  reg_clk  125        383.4     407.9  432.6   -               9.6       1.0 / 1.3
-fast     clk      22301      296.1     325.7  393.3   129.2 to 148.9  11.5      2.6 / 3.6
-fast     reg_clk  125        302.4     321.6  341.0   -               7.0       0.7 / 1.0
+slow     clk      22301      492.7     543.5  622.0   189.9 to 217.0  22.5      5.0 / 7.1
+slow     reg_clk  125        519.0     552.2  586.0   -               14.2      1.5 / 1.9
+typical  clk      22301      371.8     406.5  475.9   151.2 to 173.7  15.2      3.3 / 4.7
+typical  reg_clk  125        383.3     407.8  432.6   -               9.5       1.0 / 1.2
+fast     clk      22301      296.3     327.3  391.0   129.1 to 148.8  11.5      2.6 / 3.6
+fast     reg_clk  125        302.3     321.5  341.0   -               7.0       0.7 / 0.9
 =======  =======  =========  ========  =====  ======  ==============  ========  ==================
 
 Inside each partition the registers lie 299.0 to 366.9 ps (slow), 219.2 to
 270.4 ps (typical) and 172.7 to 212.6 ps (fast) behind the partition's clock
-pin (SP4 build). The timing views carry the same figures as the
+pin (RL2). The timing views carry the same figures as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin,
 without the 5% OCV.
 
@@ -100,9 +98,9 @@ The port budgets of section 3.1 count from the mean register arrival of each
 clock, and the minimum delay of every port is 0 ps from it, because the
 sign-off constraints take a register clocked at that mean as the reference of
 every port. The chip's tree must therefore treat ``clk`` and ``reg_clk`` as
-sinks whose insertion delay is the mean of section 2.2 (for ``clk`` 541.2 ps
-slow, 404.6 ps typical and 325.7 ps fast, for ``reg_clk`` 552.4, 407.9 and
-321.6 ps), and must clock the far register of each interface at that time. A
+sinks whose insertion delay is the mean of section 2.2 (for ``clk`` 543.5 ps
+slow, 406.5 ps typical and 327.3 ps fast, for ``reg_clk`` 552.2, 407.8 and
+321.5 ps), and must clock the far register of each interface at that time. A
 far register clocked ahead of the mean shortens the hold time of its inputs to
 the block by as much, and one clocked after it shortens the hold time of the
 block's outputs to it.
@@ -113,26 +111,26 @@ clock arrival and captures it at the capture register's late arrival, with no
 common clock path credited between the two. The 5% derates on about 330 ps of
 insertion leave each input path about 30 to 40 ps short of hold at the fast
 corner (Run H1: hold census of the top, section 1), and hold buffers make it
-up: 1,465 on the AXI read data inputs, 618 on ``desc_*`` and 152 on the other
-inputs in B7 (Runs K0 to K8 and B3 to B7: the top's clock structure, section
+up: 1,468 on the AXI read data inputs, 616 on ``desc_*`` and 143 on the other
+inputs in B9 (Runs K0 to K8 and B3 to B9: the top's clock structure, section
 3).
 
 ``reg_clk`` must reach its pin with each rising edge aligned with a rising
 edge of ``clk`` at its own pin. Paths between the domains allow the skew of
-``reg_clk`` against ``clk`` at the pins that the following table gives (B7),
+``reg_clk`` against ``clk`` at the pins that the following table gives (RL2),
 beyond the 30 ps and 8 ps of uncertainty that the block's constraints already
 hold.
 
 =======  ====================  ===================  ====================  ===================  ================  ==============
 Corner   clk to reg_clk setup  clk to reg_clk hold  reg_clk to clk setup  reg_clk to clk hold  reg_clk earliest  reg_clk latest
 =======  ====================  ===================  ====================  ===================  ================  ==============
-slow     360.1                 93.1                 444.9                 124.6                -130.2            +90.1
-typical  541.4                 57.9                 609.8                 69.7                 -73.4             +55.9
-fast     636.7                 43.1                 703.1                 35.8                 -38.7             +41.4
+slow     359.9                 97.5                 464.4                 121.4                -127.0            +94.4
+typical  533.5                 61.8                 623.0                 67.1                 -70.8             +59.7
+fast     624.6                 46.3                 713.3                 33.5                 -36.4             +44.6
 =======  ====================  ===================  ====================  ===================  ================  ==============
 
 The fast corner binds both sides, so ``reg_clk`` may reach its pin at most
-41.4 ps after ``clk`` reaches its own, and at most 38.7 ps before it.
+44.6 ps after ``clk`` reaches its own, and at most 36.4 ps before it.
 
 3 Ports
 =======
@@ -159,9 +157,10 @@ Interface          Edge   Clock     Input delay  Output delay  Load
 
 Every input, the clock pins included, is assumed driven by
 ``BUFx4_ASAP7_75t_R``, and every output to drive the load above. The input
-pins load their driver with 0.007 to 15.6 fF (``scan_in`` the most), ``clk``
-with 3.3 fF, ``rst_n`` with 12.0 fF and ``scan_en`` with 10.2 fF. The timed
-outputs present 0.16 to 0.64 fF of their own. ``scan_in[53]`` and
+pins load their driver with 0.007 to 20.7 fF (``scan_in`` the most, up to
+1.4 fF on the function inputs), ``clk`` with 3.3 fF, ``rst_n`` with 8.8 fF
+and ``scan_en`` with 10.2 fF (RL2's slow view). The timed function outputs
+present 0.16 to 0.56 fF of their own, and the scan outputs up to 7.0 fF. ``scan_in[53]`` and
 ``scan_out[53]`` belong to ``reg_clk`` and the other scan ports to ``clk``.
 The scan ports carry data only in shift mode.
 
@@ -187,7 +186,7 @@ Pins                                       Edge   Layer  Count  From - to (um)
 ----------------------
 
 The following table gives the worst timing of each interface at its pins,
-against the clock at its clock pin, at each corner (B7, sign-off
+against the clock at its clock pin, at each corner (RL2, sign-off
 constraints). The scan ports are left out, because they carry data only in
 shift mode. Setup and hold are the times by which data must arrive before
 and stay after a clock edge at the clock pin. A negative setup lets data
@@ -197,24 +196,24 @@ delay later. Outputs are given from the clock edge at the clock pin.
 =======  =========  =======  ======  ======  =====  =======  =============  ===============
 Corner   Interface  Clock    Inputs  Setup   Hold   Outputs  Latest output  Earliest output
 =======  =========  =======  ======  ======  =====  =======  =============  ===============
-slow     desc_*     clk      129     -189.5  413.4  1        891.5          664.5
-slow     lit_*      clk      1       -60.5   421.2  265      972.0          646.4
-slow     m_axi_*    clk      266     -180.0  434.1  54       927.4          652.8
-slow     reg_rst_n  reg_clk  1       -321.0  439.7  0        -              -
-slow     rst_n      clk      1       -288.0  406.5  0        -              -
-slow     s_axil_*   reg_clk  38      -75.2   446.8  37       830.4          655.0
-typical  desc_*     clk      129     -175.8  326.2  1        656.5          486.9
-typical  lit_*      clk      1       -59.4   320.4  265      715.7          472.7
-typical  m_axi_*    clk      266     -170.1  335.8  54       686.7          488.2
-typical  reg_rst_n  reg_clk  1       -255.1  335.3  0        -              -
-typical  rst_n      clk      1       -224.2  308.3  0        -              -
-typical  s_axil_*   reg_clk  38      -89.9   340.7  37       594.1          474.3
-fast     desc_*     clk      129     -159.3  273.9  1        522.9          384.5
-fast     lit_*      clk      1       -49.3   261.8  265      568.5          371.4
-fast     m_axi_*    clk      266     -158.4  279.9  54       550.7          388.3
-fast     reg_rst_n  reg_clk  1       -209.9  270.8  0        -              -
-fast     rst_n      clk      1       -188.8  254.2  0        -              -
-fast     s_axil_*   reg_clk  38      -90.4   272.9  37       454.4          367.5
+slow     desc_*     clk      129     -192.7  416.9  1        904.2          679.5
+slow     lit_*      clk      1       -77.0   436.8  265      1027.8         645.6
+slow     m_axi_*    clk      266     -168.9  427.5  54       950.9          635.9
+slow     reg_rst_n  reg_clk  1       -319.0  437.6  0        -              -
+slow     rst_n      clk      1       -293.1  404.6  0        -              -
+slow     s_axil_*   reg_clk  38      -75.3   446.6  37       831.3          655.3
+typical  desc_*     clk      129     -177.7  329.4  1        665.9          496.7
+typical  lit_*      clk      1       -68.4   330.6  265      753.0          471.6
+typical  m_axi_*    clk      266     -159.5  334.6  54       706.3          478.2
+typical  reg_rst_n  reg_clk  1       -253.8  334.1  0        -              -
+typical  rst_n      clk      1       -231.1  314.7  0        -              -
+typical  s_axil_*   reg_clk  38      -89.3   340.6  37       594.6          474.5
+fast     desc_*     clk      129     -161.0  276.6  1        531.6          391.1
+fast     lit_*      clk      1       -56.5   269.3  265      593.4          370.7
+fast     m_axi_*    clk      266     -152.7  280.7  54       570.1          382.8
+fast     reg_rst_n  reg_clk  1       -208.9  269.9  0        -              -
+fast     rst_n      clk      1       -197.1  262.1  0        -              -
+fast     s_axil_*   reg_clk  38      -89.8   272.8  37       454.7          367.6
 =======  =========  =======  ======  ======  =====  =======  =============  ===============
 
 Nineteen of the 73 ``m_axi_*`` output bits are constant (the fixed burst
@@ -274,13 +273,13 @@ following table.
 =================  =====  ================  ================  =====
 Level              Share  VDD               VSS               Run
 =================  =====  ================  ================  =====
-``huf_partition``  1.0%   0.158% (1.11 mV)  0.174% (1.22 mV)  SP4
-``moguer_huf``     2.0%   1.777% (12.4 mV)  1.624% (11.4 mV)  ST4
-Sum                3.0%   1.935%            1.798%
+``huf_partition``  1.0%   0.157% (1.10 mV)  0.173% (1.21 mV)  RL2
+``moguer_huf``     2.0%   1.769% (12.4 mV)  1.616% (11.3 mV)  RL2
+Sum                3.0%   1.926%            1.789%
 =================  =====  ================  ================  =====
 
-The partition draws 96.7 mW, and the whole block 491.9 mW, on the workload
-at the typical corner (SP4, ST4).
+The partition draws 96.3 mW, and the whole block 490.1 mW, on the workload
+at the typical corner (RL2).
 
 5 Resets
 ========
@@ -334,7 +333,7 @@ Chains        Clock     Flops     Content
 
 ``scan_en`` is held constant in both modes, so sign-off does not time it. Its
 tree was timed apart, from the ``scan_en`` pin, with the result in the
-following table (B7). Partition pins gives the arrival at the partitions'
+following table (RL2). Partition pins gives the arrival at the partitions'
 ``scan_en`` pins. Setup and hold are the times by which a change of
 ``scan_en`` must come before, and may come after, a clock edge at the clock
 pin.
@@ -342,17 +341,17 @@ pin.
 =======  ===========  ========  ======  ==========  ===============  =======  ======  ======
 Corner   Enable pins  Earliest  Latest  Worst slew  Partition pins   Clock    Setup   Hold
 =======  ===========  ========  ======  ==========  ===============  =======  ======  ======
-slow     22431        85.8      1834.9  174.5       644.5 to 1248.6  clk      1374.5  559.6
-slow     22431        85.8      1834.9  174.5       644.5 to 1248.6  reg_clk  1144.0  -242.9
-typical  22431        60.1      1236.6  143.0       456.3 to 850.1   clk      890.9   430.2
-typical  22431        60.1      1236.6  143.0       456.3 to 850.1   reg_clk  743.6   -163.9
-fast     22431        45.1      920.0   129.8       343.0 to 636.6   clk      646.8   358.5
-fast     22431        45.1      920.0   129.8       343.0 to 636.6   reg_clk  537.2   -116.4
+slow     22431        83.8      1833.5  159.6       572.7 to 1166.9  clk      1371.8  560.2
+slow     22431        83.8      1833.5  159.6       572.7 to 1166.9  reg_clk  1112.4  -217.2
+typical  22431        58.7      1233.1  128.3       415.5 to 792.6   clk      886.0   429.8
+typical  22431        58.7      1233.1  128.3       415.5 to 792.6   reg_clk  717.9   -141.4
+fast     22431        44.0      913.5   117.4       316.5 to 591.6   clk      638.8   357.7
+fast     22431        44.0      913.5   117.4       316.5 to 591.6   reg_clk  514.8   -96.9
 =======  ===========  ========  ======  ==========  ===============  =======  ======  ======
 
 Inside a partition the enable reaches its 10,220 enable pins 22.3 to
 864.0 ps after the partition's pin at the slow corner (593.1 ps typical,
-442.7 ps fast), with a worst slew of 216.0 ps (SP4 build). A change of
+442.7 ps fast), with a worst slew of 216.0 ps (RL2). A change of
 ``scan_en`` must therefore settle 1.4 ns before the next clock edge at the
 slow corner, so shift and capture are separated by a slow tester cycle.
 
@@ -376,8 +375,8 @@ The views are those of the ASAP7 platform of the installed flow. The
 release withdraws ``fakeram_256x128``, and no netlist, DEF or GDS of either
 level refers to it: the build derives its macro list from the installed kit
 without that shape and fails on any reference to it, and the release check
-found none in the final netlist, DEF and GDS of the partition (run O2) or of
-the B7 top.
+found none in the netlists, LEF, Liberty, DEF and GDS of either level in
+the release package of run RL2.
 
 8 Known limits
 ==============
@@ -388,24 +387,24 @@ each with its figure and the run or build that gave it.
 ==============================================================  ==============================  ==========
 Limit                                                           Figure                          Run
 ==============================================================  ==============================  ==========
-The top's ``scan_en`` tree is a buffer chain, so scan enable    1,834.9 ps to the last enable   B7 build
-changes only in slow tester cycles                              pin, 1,374.5 ps setup (slow)
-The partition's ``scan_en`` tree has a slow slew                216.0 ps at slow, limit 320 ps  SP4 build
-``reg_clk`` must stay close to ``clk`` at the pins              -38.7 to +41.4 ps at fast       B7 build
+The top's ``scan_en`` tree is a buffer chain, so scan enable    1,833.5 ps to the last enable   RL2
+changes only in slow tester cycles                              pin, 1,371.8 ps setup (slow)
+The partition's ``scan_en`` tree has a slow slew                216.0 ps at slow, limit 320 ps  RL2
+``reg_clk`` must stay close to ``clk`` at the pins              -36.4 to +44.6 ps at fast       RL2
                                                                 (section 2.3)
-Counted from the pins, the mean of ``reg_clk``'s registers      11.2 ps slow, 3.3 ps typical,   B7 build
-lies later than that of ``clk``'s by more than the              -4.1 ps fast
-specification's 10 ps at the slow corner
-Clock-to-output arcs count the pin's own capacitance on their   Up to 2.3 ps early at slow      B7 build
-load axis, so a timer that leaves it out reads them early       (``s_axil_rdata[7]``)
-With ideal clocks the timer takes the clock tree path off the   About 345 ps at slow            SP4 build
-clock-to-output arcs, so the views are meant for propagated
+Counted from the pins, the mean of ``reg_clk``'s registers      8.7 ps slow, 1.3 ps typical,    RL2
+lies later than that of ``clk``'s, within the specification's   -5.8 ps fast
+10 ps but with 1.3 ps to spare at the slow corner
+Clock-to-output arcs count the pin's own capacitance on their   Up to 2.0 ps early at slow      RL2 views
+load axis, so a timer that leaves it out reads them early       (``s_axil_rdata[29]``)
+With ideal clocks the timer takes the clock tree path off the   About 345 ps at slow            SP4 build,
+clock-to-output arcs, so the views are meant for propagated                                     RL2's layout
 clocks
-Delay arcs hold nominal delays and need the chip's 5% OCV;      Up to 67.9 ps at slow           B7 build
+Delay arcs hold nominal delays and need the chip's 5% OCV;      Up to 63.3 ps at slow           RL2
 check arcs already hold it
-The memories' timing is a typical view with a 10% derate, and   All SRAM paths                  SP4, B7
+The memories' timing is a typical view with a 10% derate, and   All SRAM paths                  RL2
 their layout is absent, so figures at the SRAMs are estimates
-The drop at the partitions rests on the sign-off check's model  12.4 mV at ``u_partition_2``    ST4
+The drop at the partitions rests on the sign-off check's model  12.4 mV at ``u_partition_2``    RL2
 of a hardened block, which feeds its current at the middle of
 each supply pin
 ==============================================================  ==============================  ==========
@@ -434,30 +433,32 @@ The views and the sign-off reading differ by the terms of the following
 table, which the check takes into account as stated.
 
 ========================  ======================================  ===========================
-Term                      How the check treats it                 Largest (top, slow, B7)
+Term                      How the check treats it                 Largest (top, slow, RL2)
 ========================  ======================================  ===========================
 Clock uncertainty         Left out of both, because the chip's    30 ps setup, 8 ps hold
                           constraints add their own
-OCV                       Check arcs hold the 5% derates of the   67.9 ps on a clock-to-output
+OCV                       Check arcs hold the 5% derates of the   63.3 ps on a clock-to-output
                           constraints; delay arcs (clock tree     arc
                           paths, clock-to-output) are nominal,
                           so the check scales them by 0.95 and
                           1.05 as the chip's timer will
 Driving cells             The views have none; the check times    7.1 ps at the ``clk`` pin;
-                          from the pins and reads each table at   10.1 ps of slew effect on a
+                          from the pins and reads each table at   10.4 ps of slew effect on a
                           the slews that the drivers give         check
-Pin capacitance           Read with each output's load, as the    2.3 ps
+Pin capacitance           Read with each output's load, as the    2.0 ps
                           timer does
-Tables and rounding       Linear between the tables' slew and     2.9 ps (measured)
+Tables and rounding       Linear between the tables' slew and     3.1 ps (measured)
                           load indices, values to 0.01 ps
 ========================  ======================================  ===========================
 
-The tolerance is therefore set at 5 ps. It covers the largest residual on
-the B7 build, 2.9 ps at the top's ``rst_n`` setup, where the slew of 58 ps
-that the driving cell gives the pin lies between table indices 40 and 80 ps,
-and it stays a tenth of the 50 ps by which the check's self-test moves an
-arc. The largest differences on the B7 build (run V3), over every port and
-clock pin, are given in the following table in picoseconds.
+The tolerance is therefore set at 5 ps. It covers the largest residual of
+the release build, 3.1 ps at the setup of the top's ``scan_in[34]``, whose
+14.6 fF of chain wiring give the driving cell a slow slew that lies between
+two of the tables' slew indices, and it stays a tenth of the 50 ps by which
+the check's self-test moves an arc. The largest differences of the release
+build (run RL2), over every port and clock pin, are given in the following
+table in picoseconds. On the B7 build (run V3) the largest was 2.9 ps, at
+the top's ``rst_n`` setup.
 
 =================  ================  =================  ================
 Level              Corner            Sign-off reading   Views' reading
@@ -465,9 +466,9 @@ Level              Corner            Sign-off reading   Views' reading
 ``huf_partition``  slow              0.73               0.52
 ``huf_partition``  typical           0.54               0.43
 ``huf_partition``  fast              0.36               0.30
-``moguer_huf``     slow              2.86               1.01
-``moguer_huf``     typical           2.31               1.35
-``moguer_huf``     fast              1.57               1.04
+``moguer_huf``     slow              3.10               1.02
+``moguer_huf``     typical           2.70               1.29
+``moguer_huf``     fast              1.51               0.98
 =================  ================  =================  ================
 
 Two paths can reach an output with different reconvergence credit, so the

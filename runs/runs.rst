@@ -84,6 +84,9 @@ FT1    e3dfc8e     moguer_huf       faults          --        --           --   
 FT2    333a7fd     moguer_huf       faults          --        --           --         --        --     12 of 12 on the registered descriptor port
 V2     0e7198d     both             view check      --        --           --         --        --     FAIL on the B7 build: m_axi_arvalid 13.9 ps at typical, else 2.9 ps
 V3     b07b0de     moguer_huf       view check      --        --           --         --        --     PASS on the B7 build, worst 2.9 ps of 5
+RL1    489deca     both             release         --        --           --         --        --     top sign-off failed: disk full in the fault check
+RL2    489deca     both             release         +19.6     0            +18.4      --        0      release 1.0: SIGNOFF PASS at both levels, package PASS
+MP1    86f6ca9     huf_partition    mutants         --        --           --         --        --     29 of 30 all, 19 of 20 control
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -110,6 +113,9 @@ V3     b07b0de     moguer_huf       view check      --        --           --   
   simulation.
 - ``k1_top_clock.rst``: the top's clock trunk, its LVT tree, the chains
   ordered by leaf and the registered descriptor port.
+- ``rl2_release.rst``: the release runs of release 1.0 and their package.
+- ``mp1_partition_mutants.rst``: the partition's mutant survivors and the
+  empty-stream check of the ``order`` run.
 
 Run V1 is the view check on the build that ST3 signed off, read in place; its
 figures and tolerance are in the Chip Integration Notes, section 9. Run V2 is
