@@ -653,6 +653,34 @@ def case_order(seed):
     for slot in (2, 3, 0):
         long(f"long, slot {slot}")
     long("block 5, slot 1")
+
+    # A block in each slot, then a block of 6 or 9 literals in each slot whose
+    # stream 3 has no literals and is in error. Its own draw keeps the blocks
+    # above where they were.
+    extra = random.Random(f"{seed}:order:empty")
+    extra_source = TextSource(random.Random(extra.getrandbits(32)))
+    for slot in range(4):
+        literals = extra_source.text(extra.randint(900, 1100))
+        weight_set = own_weight_set(literals)
+        tree = encode.tree_for(weight_set, extra.choice(["direct", "fse"]), extra, 6, extra.random() < 0.7)
+        case.add(encode.encode_section(literals, weight_set, tree, True), None, weight_set,
+                 f"block D, slot {slot}")
+    for slot in range(4):
+        count = 6 if slot % 2 == 0 else 9
+        literals = extra_source.text(count)
+        weight_set = own_weight_set(literals)
+        tree = encode.tree_for(weight_set, extra.choice(["direct", "fse"]), extra)
+        share = model.stream_counts(count, True)[0]
+        streams = [encode.encode_stream(literals[share * k:share * (k + 1)], weight_set) for k in range(3)]
+        if slot < 2:
+            streams.append(encode.encode_stream(literals[:1], weight_set))
+            note = "leftover bits"
+        else:
+            streams.append(b"\x00")
+            note = "last byte 0"
+        section = encode.Section(model.BLOCK_COMPRESSED, count, tree, streams, True)
+        case.add(section, "stream 3 bits", weight_set, f"block E, slot {slot}, empty stream 3, {note}")
+        case.current = weight_set
     case.finish()
     return case
 
