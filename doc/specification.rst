@@ -93,8 +93,9 @@ Edge    Event
 ======  =============================================================
 R       First stage low; port readies and valids low after this edge
 R+1     Fan-out stage low
-R+2     Top units and gate-enable registers take reset; boundary
-        reset registers toward the partitions low
+R+2     Top units and gate-enable registers, the core gate's among
+        them, take reset; boundary reset registers toward the
+        partitions low
 R+3     Gated top registers in reset through their open gates;
         partition ``rst_n`` pin register low, partition gate forced open
 R+4     Partition fan-out and lane gate-enable registers forced
@@ -120,7 +121,91 @@ with the port. ``reg_rst_n`` alone returns the register file to its reset
 values, including ``CONTROL.halt`` and ``AXI_ATTR``, and decoding goes on;
 error events during it are not recorded.
 
-2.3 Modes
+2.3 Clock gates
+---------------
+
+The drive is idle most of its life, so the top's tree is gated at its root
+and stands still while no block is in flight. Every clock gate is an
+integrated gate behind ``huf_clock_gate``, whose test enable is ``scan_en``,
+so that every gate is open during scan shift. A gate's enable comes from a
+register on the ungated ``clk`` that is reset to 1 and clocked ahead of the
+gate. The gates of the top are listed in the following table, with register
+counts from the netlist of release 1.0.
+
+===================  ===============================================  =========
+Gate                 Branch                                           Registers
+===================  ===============================================  =========
+``u_core_gate``      Descriptor queue past its port stage, scheduler,   7,530
+                     fetcher and the boundary registers toward the
+                     partitions
+Weight decoder       ``u_weight_dec``                                   4,540
+Table builder        ``u_table_build``, with the set gate below it      3,020
+Literal buffers      ``u_litbuf`` and the eight buffer SRAMs            4,700
+Output aligner       ``u_out_align``                                    2,350
+===================  ===============================================  =========
+
+The four unit gates keep the enables of release 1.0. The core gate's enable
+register is set while ``rst_n``'s fan-out stage is low and for 4 cycles after
+it, and in the cycle after any of the following terms is true. Every term
+but the first is then held for 4 more cycles.
+
+- A descriptor offer is taken at the port (``desc_valid`` and
+  ``desc_ready``), the port stage holds a descriptor, or the queue holds one.
+- The scheduler has a block queued or in flight, any partition enable or
+  its wish to enable is set, or an error event is being gathered or shown.
+- The fetcher has a request queued, an address slot full, a read
+  outstanding, read data in its two stages or a credit on its way back.
+  A new counter of outstanding reads is added for this term.
+- A valid or credit register of the boundary is set, or a partition reports
+  a lane that is not idle.
+- Any unit gate's enable register is set.
+
+A gated register may miss an edge only where its next value equals its
+present one, so the enable must be set in every cycle in which a gated
+register can change. A change in cycle t follows either from gated state that
+was already active in cycle t-1, which the terms cover, or from an event at a
+free register or a port in cycle t-1. The only such event is a descriptor
+offer taken at the port, which is itself a term. Read data and ``arready``
+act only while a read is outstanding or an address slot is full.
+``lit_ready`` acts only on the output aligner, behind its own gate.
+``CONTROL.halt`` and ``AXI_ATTR`` reach free registers first. The weight
+decoder, table builder, literal buffers and aligner work only for blocks in
+flight, and the partitions change their outputs only while their gates are
+open, which the scheduler's partition enables cover.
+
+The registers that stay on the free clock are listed in the following table.
+
+==========================================  =========  ===================================
+Registers                                   Count      Reason
+==========================================  =========  ===================================
+``rst_n`` pipeline                          2          Opens every gate in reset
+Core enable and its hold                    4          Clocked ahead of its gate
+Descriptor port stage and halt copy         130        Take an offer in any cycle
+AXI attribute copies                        11         Follow ``AXI_ATTR`` writes
+Scheduler's event phase                     1          Keeps the two-cycle event windows
+Partition reset and enable pin registers    8          Clocked ahead of the partition gates
+Unit gate enables and holds                 16         Clocked ahead of their gates
+Register file, on ``reg_clk``               125        See AXI4-Lite requests
+==========================================  =========  ===================================
+
+A descriptor offered while the core gate is closed is taken by the port stage
+in the same cycle as with the gate open, and the gate opens on the next edge,
+which is the first edge at which the queue's first gated stage takes the
+descriptor. The design therefore behaves at its ports cycle for cycle as with
+every gate held open, the wake-up costs no cycle, and the throughput of
+section 4 does not change.
+
+The enable register stands beside its gate at the root of the top's tree, so
+the enable path is its clock-to-output delay and a short wire. At the slow
+corner the register's clock arrives with the top's registers, about 550 ps
+after the port, and the gate's about 150 ps after it, behind the delay
+buffers ahead of the tree. Less the 30 ps uncertainty, the gate's setup of
+about 25 ps and 5% derate on the launch clock, the enable keeps about 450 ps
+of the 952 ps cycle. The enable's own terms come from registers across the
+die and have a full cycle to reach its register. Hold at the gate is met by
+the same 400 ps of clock arrival.
+
+2.4 Modes
 ---------
 
 The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` is 0 and the
@@ -556,6 +641,15 @@ in the band is moved to their centre and joins the band's group before it
 is legalized, so the leaves of the band stay short. The moved leaves of each
 branch get a buffer of their own beside the branch, which drives their long
 wire.
+
+The core gate and the four unit gates of section 2.3 stand beside the root of
+the top's tree, after the delay buffers ahead of it, and each gate's enable
+register stands beside its gate. The clock script finds them as the clock-gate
+cells of the top and the registers that drive their enable pins, places them
+in a row beside the root, and locks them before the tree is built. The tree
+builder then makes one tree below each gate and one for the free registers,
+and balances their leaves. While no block is in flight only the free tree,
+about 300 registers, and the gates' clock pins are clocked.
 
 ``reg_clk`` has 125 registers against 22,000 on ``clk``, so its own tree is
 about 450 ps shorter. Paths join the two trees, so buffers at the root of
