@@ -162,3 +162,125 @@ The five cases of the second reading are listed in the following table.
        error; Treeless blocks on an invalid set are in error.
      - ``errors`` (failed tree, Treeless, good tree, Treeless; each block
        alone sets the ``ERROR`` bits that the model gives)
+
+4 Root clock gating
+===================
+
+The change that gates the top's tree at its root (Design Specification,
+section 2.3) was reviewed before its RTL was written, by a reviewer who had
+no part in it and had only the requirements and the changed sections of the
+plan. The reviewer worked a descriptor offered around the gate's closing, a
+reset of each domain with the gate closed, scan shift, the last literal beat
+while the table builder wakes, late read data, register writes with the gate
+closed and the enable's timing through them. The plan was then changed as
+the following table states. Finding 25 came from the lockstep check of
+section 8, which compares the design with a copy whose gates are all held
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - After a reset ends, ``desc_ready`` rises while the descriptor port
+       stage is still in reset, so an offer in the first cycle is taken and
+       lost; the AXI4-Lite readies likewise.
+     - Serious
+     - None needed: ``desc_ready`` is the queue's room register, reset with
+       the units and set one edge after the fan-out stage rises, and the
+       AXI4-Lite readies are registers of the second ``reg_rst_n`` stage.
+       The plan now names these terms.
+     - ``reset_clk``, ``reset_reg`` and ``reset_both`` (an access in the
+       first cycle after each reset), the gating bench's reset run, the
+       lockstep check (offers and register accesses pending as each reset
+       ends)
+   * - 16
+     - ``rst_n`` alone clears the free halt and attribute copies while
+       ``CONTROL`` and ``AXI_ATTR`` keep their values, so a descriptor is
+       taken while halted, or reads leave with default attributes.
+     - Moderate
+     - None needed in the RTL: the halt copy reloads every cycle and is set
+       on the same edge as the room register, and the attribute copies
+       reload every cycle without a reset. The plan said they follow writes
+       and now says that they reload every cycle.
+     - Lockstep check (``rst_n`` alone while halted and with ``AXI_ATTR``
+       programmed), the gating bench's halt and attribute run
+   * - 17
+     - The core gate closes 4 cycles after reset, before the partitions
+       have left reset and while their gates are still held open, so a
+       boundary register misses a partition output that changes then.
+     - Moderate
+     - The core gate is held open for 12 cycles after reset. The scheduler's
+       partition enables, a term of the core enable, also stay set through
+       that window.
+     - Lockstep check (resets of each domain alone and together, idle and in
+       traffic, ports compared in every cycle)
+   * - 18
+     - The argument for the enable terms leaves out the free halt and
+       attribute copies, which change on an AXI4-Lite write with the gate
+       closed.
+     - Moderate
+     - No gated register reads the halt copy, and the fetcher loads the
+       attribute copies only with an address taken from its queue, which
+       its own term covers. The plan now lists both readers.
+     - Lockstep check (halts and ``AXI_ATTR`` writes while idle)
+   * - 19
+     - A tree read in error leaves later lines of the same ID outstanding,
+       and the next block's tree takes them.
+     - Moderate
+     - None needed: the weight decoder waits for every line that it
+       requested before it reports, in release 1.0 already. Section 3.2 now
+       says so.
+     - ``errors`` (read error on a tree line)
+   * - 20
+     - The taken-offer term starts at the ``desc_valid`` pin with a 430 ps
+       input budget and does not have a full cycle.
+     - Minor
+     - The term enters the last gate of the enable's logic, and the enable
+       register stands beside the ``desc_*`` pins. The plan gives the
+       term its own budget.
+     - Sign-off timing of the top (``desc_valid`` to ``core_en_q``)
+   * - 21
+     - With every gate at the root, each path between two gate trees pays
+       the derate on its whole insertion delay, so hold buffers grow.
+     - Minor
+     - Only the core gate stands at the root. The unit gates stay inside
+       their units below it, so paths between units share the core tree as
+       in release 1.0. Paths between free and gated registers still pay it.
+     - Clock stage of runs G1 and G3 (hold buffers counted by end point)
+   * - 22
+     - Whether an error found in the cycles before a reset's first stage
+       acts is recorded, and whether ``reg_rst_n`` alone clears ``BLOCKS``
+       and ``LITERALS``, is not stated.
+     - Minor
+     - Section 2.2 now states both.
+     - ``reset_reg`` (counters kept across ``reg_rst_n``)
+   * - 23
+     - The unit gates' enables and reset rows are not stated, and the set
+       gate's enable register is clocked below a gate.
+     - Minor
+     - Unit gates keep the enables of release 1.0 and are now clocked by
+       the core gate; the reset table gives their rows (R+3 to R+5).
+     - Lockstep check (unit gates held open in the reference copy), the
+       testbench's clock checks at the SRAM pins
+   * - 24
+     - The plan's timing figures come from no run of this release.
+     - Minor
+     - They are marked as estimates, and section 7.4 gives the figures of
+       the layout.
+     - Run G3
+   * - 25
+     - The output aligner's gate of release 1.0 opens in the cycle after
+       the slot of a waiting block is done, so the block starts one cycle
+       later than with the gate open. Data and order are unchanged.
+     - Minor
+     - None in this release, whose function stays that of release 1.0. The
+       lockstep check holds that gate as designed in both copies, and the
+       difference is listed as an open item.
+     - Lockstep check (first difference at cycle 2,198 before the aligner's
+       gate was held as designed)

@@ -93,12 +93,14 @@ Edge    Event
 ======  =============================================================
 R       First stage low; port readies and valids low after this edge
 R+1     Fan-out stage low
-R+2     Top units and gate-enable registers, the core gate's among
-        them, take reset; boundary reset registers toward the
-        partitions low
-R+3     Gated top registers in reset through their open gates;
+R+2     Core gate enable forced; free registers of the top take
+        reset; boundary reset registers toward the partitions low
+R+3     Core-gated registers, the unit gate-enable registers among
+        them, in reset through the open core gate;
         partition ``rst_n`` pin register low, partition gate forced open
-R+4     Partition fan-out and lane gate-enable registers forced
+R+4     Unit-gated top registers in reset through their open gates;
+        partition fan-out and lane gate-enable registers forced
+R+5     Registers below the table builder's set gate in reset
 R+6     Every partition register in its reset state
 ======  =============================================================
 
@@ -108,7 +110,8 @@ handshake. The minimum assertion of ``reg_rst_n`` is 4 ``reg_clk`` cycles: two
 for its pipeline and two for the AXI4-Lite handshakes.
 
 Every clock gate is open while its domain's registered reset is asserted and
-for 4 cycles after it, so that gated registers receive the reset. The
+for 4 cycles after it, the core gate for 12, so that gated registers receive
+the reset. The
 partition's ``rst_n`` and ``part_clk_en`` pin registers, and every
 gate-enable register, are clocked ahead of the gate that they control.
 
@@ -119,7 +122,9 @@ queued and in-flight block, clears the sequence number, ``BLOCKS``,
 data that was outstanding is not returned, because the interconnect is reset
 with the port. ``reg_rst_n`` alone returns the register file to its reset
 values, including ``CONTROL.halt`` and ``AXI_ATTR``, and decoding goes on;
-error events during it are not recorded.
+error events during it are not recorded. ``BLOCKS`` and ``LITERALS`` count on
+``clk`` and keep their values through it. An error found in the two ``clk``
+cycles before a reset's first stage acts may or may not be recorded.
 
 2.3 Clock gates
 ---------------
@@ -128,34 +133,44 @@ The drive is idle most of its life, so the top's tree is gated at its root
 and stands still while no block is in flight. Every clock gate is an
 integrated gate behind ``huf_clock_gate``, whose test enable is ``scan_en``,
 so that every gate is open during scan shift. A gate's enable comes from a
-register on the ungated ``clk`` that is reset to 1 and clocked ahead of the
-gate. The gates of the top are listed in the following table, with register
-counts from the netlist of release 1.0.
+register that is set in reset and clocked ahead of the gate.
 
-===================  ===============================================  =========
-Gate                 Branch                                           Registers
-===================  ===============================================  =========
-``u_core_gate``      Descriptor queue past its port stage, scheduler,   7,530
-                     fetcher and the boundary registers toward the
-                     partitions
-Weight decoder       ``u_weight_dec``                                   4,540
-Table builder        ``u_table_build``, with the set gate below it      3,020
-Literal buffers      ``u_litbuf`` and the eight buffer SRAMs            4,700
-Output aligner       ``u_out_align``                                    2,350
-===================  ===============================================  =========
+The core gate ``u_core_gate`` stands at the root of the top's tree and
+drives every register of the top but the free ones listed below. The unit
+gates of the weight decoder, table builder (with its set gate), literal
+buffers and output aligner stand below it, inside their units, with the
+enables of release 1.0. Each unit's enable register is now clocked by the
+core gate, which is open whenever a unit gate is. The branches are listed in
+the following table, with register counts from the netlist of release 1.0.
 
-The four unit gates keep the enables of release 1.0. The core gate's enable
-register is set while ``rst_n``'s fan-out stage is low and for 4 cycles after
-it, and in the cycle after any of the following terms is true. Every term
-but the first is then held for 4 more cycles.
+=======================================  ==============  =========
+Branch                                   Gate            Registers
+=======================================  ==============  =========
+Descriptor queue past its port stage,    Core            7,530
+scheduler, fetcher, boundary registers
+Weight decoder                           Core, unit      4,545
+Table builder                            Core, unit      3,023
+Literal buffers and their eight SRAMs    Core, unit      4,706
+Output aligner                           Core, unit      2,353
+Free registers                           None            157
+Register file                            ``reg_clk``     125
+=======================================  ==============  =========
+
+The core enable register is set while ``rst_n``'s fan-out stage is low and
+for 12 cycles after it, which covers the partitions' own reset pipeline and
+the cycles in which their gates are held open after reset. It is also set in
+the cycle after any of the following terms is true, and then held for 4 more
+cycles.
 
 - A descriptor offer is taken at the port (``desc_valid`` and
   ``desc_ready``), the port stage holds a descriptor, or the queue holds one.
-- The scheduler has a block queued or in flight, any partition enable or
-  its wish to enable is set, or an error event is being gathered or shown.
+- The scheduler has a block queued or in flight, a weight or build job
+  waiting, any partition enable or its wish to enable set (which includes
+  the scheduler's own hold of the partition enables after reset), or an
+  error event being gathered or shown.
 - The fetcher has a request queued, an address slot full, a read
   outstanding, read data in its two stages or a credit on its way back.
-  A new counter of outstanding reads is added for this term.
+  A counter of outstanding reads at the port is added for this term.
 - A valid or credit register of the boundary is set, or a partition reports
   a lane that is not idle.
 - Any unit gate's enable register is set.
@@ -163,47 +178,61 @@ but the first is then held for 4 more cycles.
 A gated register may miss an edge only where its next value equals its
 present one, so the enable must be set in every cycle in which a gated
 register can change. A change in cycle t follows either from gated state that
-was already active in cycle t-1, which the terms cover, or from an event at a
-free register or a port in cycle t-1. The only such event is a descriptor
-offer taken at the port, which is itself a term. Read data and ``arready``
-act only while a read is outstanding or an address slot is full.
-``lit_ready`` acts only on the output aligner, behind its own gate.
-``CONTROL.halt`` and ``AXI_ATTR`` reach free registers first. The weight
-decoder, table builder, literal buffers and aligner work only for blocks in
-flight, and the partitions change their outputs only while their gates are
-open, which the scheduler's partition enables cover.
+was active in cycle t-1, which the terms cover, or from a change in cycle t-1
+at a free register or a port that a gated register reads. The free
+registers that gated registers read are the descriptor port stage, which
+only a taken offer changes, and that offer is a term; the halt copy, which
+gated registers do not read; and the AXI attribute copies, which the
+fetcher loads only with an address taken from its queue, so only while the
+fetcher term holds. Read data and ``arready`` act only while a read is
+outstanding or an address slot is full. ``lit_ready`` acts only while the
+aligner has a beat to send, under its unit gate. The partitions change their
+outputs only while their gates are open, and after reset only until the
+partitions' pipeline has run, which the 12 cycles cover.
 
 The registers that stay on the free clock are listed in the following table.
 
-==========================================  =========  ===================================
-Registers                                   Count      Reason
-==========================================  =========  ===================================
-``rst_n`` pipeline                          2          Opens every gate in reset
-Core enable and its hold                    4          Clocked ahead of its gate
-Descriptor port stage and halt copy         130        Take an offer in any cycle
-AXI attribute copies                        11         Follow ``AXI_ATTR`` writes
-Scheduler's event phase                     1          Keeps the two-cycle event windows
-Partition reset and enable pin registers    8          Clocked ahead of the partition gates
-Unit gate enables and holds                 16         Clocked ahead of their gates
-Register file, on ``reg_clk``               125        See AXI4-Lite requests
-==========================================  =========  ===================================
+==========================================  =====  ====================================
+Registers                                   Count  Reason
+==========================================  =====  ====================================
+``rst_n`` pipeline                          2      Opens the core gate in reset
+Core enable and its hold                    5      Clocked ahead of the core gate
+Descriptor port stage                       129    Takes an offer in any cycle
+Halt copy                                   1      Lowers ``desc_ready`` on a halt write
+AXI attribute copies                        11     Reload from ``AXI_ATTR`` every cycle
+Scheduler's event phase                     1      Keeps the two-cycle event windows
+Partition reset and enable pin registers    8      Clocked ahead of the partition gates
+==========================================  =====  ====================================
 
-A descriptor offered while the core gate is closed is taken by the port stage
-in the same cycle as with the gate open, and the gate opens on the next edge,
-which is the first edge at which the queue's first gated stage takes the
-descriptor. The design therefore behaves at its ports cycle for cycle as with
-every gate held open, the wake-up costs no cycle, and the throughput of
-section 4 does not change.
+The register file stays on ``reg_clk`` without a gate. Its registers see
+AXI4-Lite requests that arrive unannounced, and in the idle window of
+release 1.0 it drew 0.18 mW with its tree, 1.1% of the idle figure (run
+PB1).
 
-The enable register stands beside its gate at the root of the top's tree, so
-the enable path is its clock-to-output delay and a short wire. At the slow
-corner the register's clock arrives with the top's registers, about 550 ps
-after the port, and the gate's about 150 ps after it, behind the delay
-buffers ahead of the tree. Less the 30 ps uncertainty, the gate's setup of
-about 25 ps and 5% derate on the launch clock, the enable keeps about 450 ps
-of the 952 ps cycle. The enable's own terms come from registers across the
-die and have a full cycle to reach its register. Hold at the gate is met by
-the same 400 ps of clock arrival.
+``desc_ready`` is the queue's room register, which is reset with the units
+and set one edge after the fan-out stage rises, masked by the first reset
+stage and by the halt copy. A descriptor offered while the core gate is
+closed is taken by the port stage in the same cycle as with the gate open,
+and the gate opens on the next edge, which is the first edge at which the
+queue's first gated stage takes the descriptor. The design therefore behaves
+at its ports cycle for cycle as with every gate held open, the wake-up costs
+no cycle, and the throughput of section 4 does not change.
+
+The core enable register stands beside its gate at the root of the top's
+tree, so the enable path is its clock-to-output delay and a short wire.
+The register is a leaf of the free tree, which is balanced with the gated
+one, while the gate is reached only behind the delay buffers ahead of the
+tree. Before layout the budget at the slow corner was estimated as follows:
+launch at about 550 ps, clock-to-output about 50 ps, and a capture at the
+gate at about 150 ps plus the 952 ps cycle, less 30 ps uncertainty, 25 ps
+setup and 5% derate on the launch clock, leave about 420 ps. Section 7.4
+gives the figures of the layout. The terms come from registers across the
+die and have a full cycle to reach the enable register, except the taken
+offer, which starts at the ``desc_valid`` pin with the port's 430 ps input
+budget. It enters the last gate of the enable's logic, and the enable
+register stands within 120 um of the ``desc_*`` pins on the west edge.
+At the fast corner the enable arrives late at the gate, so hold there needs
+no delay.
 
 2.4 Modes
 ---------
@@ -257,7 +286,8 @@ interleaved states, read backward), derives the last weight, checks the set
 and sorts the symbols into canonical order: by increasing weight, then by
 symbol value. It holds the result in a staging set until the builder takes it,
 so the tree of the next Compressed block is decoded while the builder and the
-lanes work on the current one.
+lanes work on the current one. After an error the decoder still waits for every line that it
+requested before it reports, so no line of one tree reaches the next.
 
 The builder keeps the current weight set, which is that of the last Compressed
 block in descriptor order, together with a valid flag. A Compressed block
