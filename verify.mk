@@ -255,12 +255,30 @@ idle-power:
 	    --run '$(ACTIVITY_RUN)' --activity '$(ACTIVITY_OPTIONS)' \
 	    --power-command '$(IDLE_POWER_COMMAND)' $(IDLE_POWER_OPTIONS)
 
+# The same figures on the top's netlist of an earlier stage, with wires
+# estimated from the placement, to judge a change before routing. The
+# partition's final views stand in for it.
+POWER_STAGE ?= 4_clock
+
+stage-power: LAYOUT_THREADS := 1
+stage-power:
+	mkdir -p $(BUILD)/moguer_huf/logs
+	FLOW_LEVEL=moguer_huf FLOW_BUILD=$(BUILD)/moguer_huf VIEW_STAGE=$(POWER_STAGE) \
+	BLOCK_LEFS="$(call block_lefs,moguer_huf)" BLOCK_LIBS="$(call block_libs,moguer_huf)" \
+	    $(call layout,scripts/stage_views.tcl,$(BUILD)/moguer_huf/logs/stage_views_$(POWER_STAGE).log)
+	python3 scripts/idle_power.py --build $(BUILD) --threads $(IDLE_POWER_THREADS) \
+	    --top-netlist $(BUILD)/moguer_huf/stage_views/moguer_huf_$(POWER_STAGE).v \
+	    --top-spef $(BUILD)/moguer_huf/stage_views/moguer_huf_$(POWER_STAGE).spef \
+	    --work $(BUILD)/idle_power_$(POWER_STAGE) --report $(BUILD)/moguer_huf/checks/idle_power_$(POWER_STAGE).txt \
+	    --run '$(ACTIVITY_RUN)' --activity '$(ACTIVITY_OPTIONS)' \
+	    --power-command '$(IDLE_POWER_COMMAND)' $(IDLE_POWER_OPTIONS)
+
 idle-power-selftest: LAYOUT_THREADS := 1
 idle-power-selftest:
 	IDLE_POWER_COMMAND='$(IDLE_POWER_COMMAND)' BUILD=$(BUILD) \
 	    bash tests/selftest/idle_power.sh $(IDLE_POWER_OPTIONS)
 
-.PHONY: idle-power idle-power-selftest
+.PHONY: idle-power idle-power-selftest stage-power
 
 # ============================================================================
 # Hold census of the top

@@ -30,6 +30,75 @@ stitch_chains [lindex $clock_ports 1] $register_list $reset_ports $build_dir/sca
 global_placement -density $place_density -incremental -timing_driven
 
 # ============================================================================
+# Clock gates at the root
+# ============================================================================
+
+# The gates that clk drives directly stand in a row beside the clk port, so
+# that the tree above them is a few cells long and stands still with them.
+# The register that drives each enable, and any buffers between, move with
+# the gate, because the enable is timed against the gate's early clock.
+proc enable_drivers {gate} {
+    set drivers {}
+    set net [[$gate findITerm ENA] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        lappend drivers $driver
+        if {[[$driver getMaster] isSequential]} break
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        }
+        if {[llength $inputs] != 1} break
+        set net [[lindex $inputs 0] getNet]
+    }
+    return $drivers
+}
+
+set block      [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core       [$block getCoreArea]
+set clock_port [$block findBTerm [lindex $clock_ports 0]]
+set port_box   [$clock_port getBBox]
+set dbu        [$block getDbUnitsPerMicron]
+set gate_x     [expr {[$core xMin] + int($root_gate_offset * $dbu)}]
+set gate_y     [expr {[$core yMin] + (([$port_box yMin] - [$core yMin]) / $row_height) * $row_height}]
+set gate_step  [expr {int($root_gate_step * $dbu)}]
+
+set root_gates {}
+foreach iterm [[$clock_port getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match $clock_gate_cells [[$inst getMaster] getName]]} { lappend root_gates $inst }
+}
+if {[llength $root_gates] != $root_gate_count} {
+    error "found [llength $root_gates] clock gates on [lindex $clock_ports 0], expected $root_gate_count"
+}
+set slot 0
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates] {
+    set x [expr {$gate_x + $slot * $gate_step}]
+    $gate setLocation $x $gate_y
+    $gate setPlacementStatus PLACED
+    set layer 1
+    foreach driver [enable_drivers $gate] {
+        $driver setLocation $x [expr {$gate_y + $layer * $row_height}]
+        $driver setPlacementStatus PLACED
+        incr layer
+    }
+    puts "root gates: [$gate getName] at [micron $x] [micron $gate_y] with [expr {$layer - 1}] enable cells"
+    incr slot
+}
+detailed_placement
+
+# The tree builder moves clock gates towards their loads unless they are locked.
+foreach gate $root_gates {
+    $gate setPlacementStatus LOCKED
+    foreach driver [enable_drivers $gate] { $driver setPlacementStatus LOCKED }
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 

@@ -66,6 +66,10 @@ set clock_layers        M4-M7
 set place_density       0.70
 set scan_enable_port    scan_en
 set reset_ports         {rst_n reg_rst_n}
+set clock_gate_cells    ICG*
+set root_gate_count     6
+set root_gate_offset    8.0
+set root_gate_step      4.0
 set clock_ports         {clk reg_clk}
 set port_clocks         {reg_clk {s_axil_* reg_rst_n}}
 
