@@ -200,6 +200,51 @@ proc clock_mean {clock} {
     expr {$total / $count}
 }
 
+# The band's leaves are moved after the tree builder has balanced them, and
+# with the core gate at the root they came out up to 50 ps early against the
+# mean of the top's registers, beyond the window of the port registers. A
+# moved leaf that is early gets delay buffers ahead of it, beside it, until
+# its registers lie within band_leaf_window of the mean.
+proc leaf_mean {leaf} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/Y]] -filter "direction == input"] {
+        set value [get_property $pin arrival_max_rise]
+        if {$value eq ""} continue
+        set total [expr {$total + $value}]
+        incr count
+    }
+    expr {$count ? $total / $count : 0.0}
+}
+
+proc delay_early_leaves {buffer window} {
+    set block [ord::get_db_block]
+    set leaves {}
+    dict for {net_name pins} $::moved_leaves {
+        foreach pin $pins { lappend leaves [file dirname $pin] }
+    }
+    set added 0
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set target [clock_mean clk]
+        set early 0
+        foreach leaf $leaves {
+            if {[leaf_mean $leaf] > $target - $window} continue
+            set box [[$block findInst $leaf] getBBox]
+            set place [list [micron [$box xMin]] [micron [$box yMin]]]
+            insert_buffer -buffer_cell $buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $leaf/A]] \
+                -location $place -buffer_name band_delay_$added -net_name band_delay_net_$added
+            [$block findNet band_delay_net_$added] setSigType CLOCK
+            incr added
+            incr early
+        }
+        if {$early == 0} break
+    }
+    puts "balance: $added delay buffers ahead of early band leaves"
+}
+
+delay_early_leaves $clock_delay_buffer $band_leaf_window
+
 # reg_clk is a divided copy of clk, and paths join the two trees, so its
 # root is delayed by buffers at the port until its registers meet the mean
 # arrival of clk's.

@@ -67,7 +67,7 @@ set place_density       0.70
 set scan_enable_port    scan_en
 set reset_ports         {rst_n reg_rst_n}
 set clock_gate_cells    ICG*
-set root_gate_count     6
+set root_gate_count     1
 set root_gate_offset    8.0
 set root_gate_step      4.0
 set clock_ports         {clk reg_clk}
@@ -85,6 +85,7 @@ set trunk_buffer        BUFx16f_ASAP7_75t_L
 set trunk_branch_buffer BUFx12_ASAP7_75t_L
 set trunk_pin_offset    6.0
 set trunk_balance_gap   12.0
+set band_leaf_window    10.0
 # Placement estimates at the clock stage read each tree later than the
 # extracted layout does, at the slow corner, by these amounts (ps, run B5):
 # the top's own tree by 45, reg_clk's chain and tree by 35, and the
