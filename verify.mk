@@ -127,6 +127,31 @@ xcheck-selftest:
 .PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-sim xcheck-selftest
 
 # ============================================================================
+# Clock gates against gates held open
+# ============================================================================
+
+# The top as built and a copy with every clock gate forced open take the
+# same stimulus, and any difference at a port in any cycle fails.
+LOCKSTEP_SEEDS  := 1 2 3
+
+# Every seed runs, and any miss fails the target at the end.
+gating-lockstep:
+	@status=0; \
+	for seed in $(LOCKSTEP_SEEDS); do \
+	    python3 scripts/gating_lockstep.py --build $(BUILD) --seed $$seed || status=1; \
+	done; \
+	exit $$status
+
+# One bench run, called by scripts/gating_lockstep.py with the list it wrote
+gating-lockstep-sim:
+	$(call simulate,$(LOCKSTEP_LIST),huf_gating_lockstep_tb,$(LOCKSTEP_SEED))
+
+gating-lockstep-selftest:
+	bash tests/selftest/gating_lockstep.sh $(BUILD)
+
+.PHONY: gating-lockstep gating-lockstep-sim gating-lockstep-selftest
+
+# ============================================================================
 # Layout checks of the final views
 # ============================================================================
 

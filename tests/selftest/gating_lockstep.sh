@@ -1,0 +1,106 @@
+#!/usr/bin/env bash
+# ============================================================================
+# gating_lockstep.sh : self-test of the gating lockstep check
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/../.."
+
+build=${1:-build}
+work=$build/gating_lockstep_selftest
+passed=0
+failed=0
+
+# first_cycle LOG: cycle of the first mismatch that the check printed
+first_cycle() {
+    sed -n 's/^LOCKSTEP FAIL cycle \([0-9]*\) port .*/\1/p' "$1" | head -1
+}
+
+# bad_rtl NAME FILE OLD NEW: an RTL copy in which exactly one line changed
+bad_rtl() {
+    local name=$1 file=$2 old=$3 new=$4
+    mkdir -p "$work/$name/rtl"
+    cp rtl/*.sv "$work/$name/rtl/"
+    awk -v old="$old" -v new="$new" '$0 == old { $0 = new } { print }' \
+        "rtl/$file" > "$work/$name/rtl/$file"
+    if [ "$(diff "rtl/$file" "$work/$name/rtl/$file" | grep -c '^<')" != 1 ]; then
+        echo "FAIL: '$old' is not a single line of rtl/$file"
+        exit 1
+    fi
+}
+
+rm -rf "$work"
+mkdir -p "$work"
+
+# ============================================================================
+# RTL as it is
+# ============================================================================
+
+# A planted fault must show before any mismatch of the RTL itself, so that
+# the check is seen to catch the fault and not an older difference.
+python3 scripts/gating_lockstep.py --build "$work/as_is" > "$work/as_is.log" 2>&1
+status=$?
+case $status in
+    0) baseline=-1 ;;
+    1) baseline=$(first_cycle "$work/as_is.log") ;;
+    *) echo "FAIL: the check cannot run on the RTL as it is (exit $status, $work/as_is.log)"
+       exit 1 ;;
+esac
+if [ "$baseline" = -1 ]; then
+    echo "RTL as it is: no mismatch"
+else
+    echo "RTL as it is: first mismatch at cycle $baseline"
+fi
+
+# expect_fault NAME: exit 1, with the first mismatch ahead of the RTL's own
+expect_fault() {
+    local name=$1 status=$2 log=$work/$1.log cycle
+    cycle=$(first_cycle "$log")
+    if [ "$status" = 1 ] && [ -n "$cycle" ] && { [ "$baseline" = -1 ] || [ "$cycle" -lt "$baseline" ]; }; then
+        echo "pass: $name seen, $(grep -m1 '^LOCKSTEP FAIL' "$log")"
+        passed=$((passed + 1))
+    else
+        echo "FAIL: $name not seen ahead of the RTL's own mismatch (exit $status, first mismatch '${cycle:-none}', $log)"
+        failed=$((failed + 1))
+    fi
+}
+
+# ============================================================================
+# Core gate without the descriptor intake term
+# ============================================================================
+
+bad_rtl intake moguer_huf.sv "  assign core_active = intake_active" "  assign core_active = 1'b0"
+python3 scripts/gating_lockstep.py --build "$work/intake" --rtl-dir "$work/intake/rtl" \
+    > "$work/intake.log" 2>&1
+expect_fault intake $?
+
+# ============================================================================
+# Lane gate without the arriving command term
+# ============================================================================
+
+bad_rtl command huf_lane.sv \
+    "      gate_en <= gate_hold | busy | cmd_valid | cmd_arriving | tbl_arriving;" \
+    "      gate_en <= gate_hold | busy | cmd_valid | tbl_arriving;"
+python3 scripts/gating_lockstep.py --build "$work/command" --rtl-dir "$work/command/rtl" \
+    > "$work/command.log" 2>&1
+expect_fault command $?
+
+# ============================================================================
+# Bench that leaves one gate of the reference copy gated
+# ============================================================================
+
+grep -v 'u_open.u_table_build.u_set_gate.en' tests/lockstep/huf_gating_lockstep_tb.sv \
+    > "$work/unforced_tb.sv"
+python3 scripts/gating_lockstep.py --build "$work/unforced" --bench "$work/unforced_tb.sv" \
+    > "$work/unforced.log" 2>&1
+status=$?
+if [ $status = 2 ] && grep -q '^cannot run: clock gates not held open.*huf_table_build.u_set_gate' "$work/unforced.log"; then
+    echo "pass: unforced gate refused, $(grep -m1 '^cannot run' "$work/unforced.log")"
+    passed=$((passed + 1))
+else
+    echo "FAIL: exit $status in $work/unforced.log, expected 2 and the unforced set gate named"
+    failed=$((failed + 1))
+fi
+
+echo "gating lockstep self-test: $passed passed, $failed failed"
+[ $failed = 0 ]
