@@ -140,6 +140,9 @@ gating-lockstep:
 	for seed in $(LOCKSTEP_SEEDS); do \
 	    python3 scripts/gating_lockstep.py --build $(BUILD) --seed $$seed || status=1; \
 	done; \
+	verdict=PASS; [ $$status = 0 ] || verdict=FAIL; \
+	{ cat $(foreach seed,$(LOCKSTEP_SEEDS),$(BUILD)/moguer_huf/checks/gating_lockstep_seed$(seed).txt); \
+	  echo "gating_lockstep: $$verdict"; } > $(BUILD)/moguer_huf/checks/gating_lockstep.txt; \
 	exit $$status
 
 # One bench run, called by scripts/gating_lockstep.py with the list it wrote
@@ -338,7 +341,8 @@ hold-census:
 # and any failure fails the whole.
 OWN_CHECKS      := scan_shift:scan-shift xcheck:xcheck equiv:equiv vt_share:vt-share \
                    utilization:utilization release_final:release-check-final \
-                   flat_timing:flat-timing idle_power:idle-power view_check:view-check
+                   flat_timing:flat-timing idle_power:idle-power view_check:view-check \
+                   gating_lockstep:gating-lockstep
 OWN_CHECK_JOBS  := 4
 
 own-check-%:

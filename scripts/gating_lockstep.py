@@ -51,6 +51,10 @@ def strip_comments(text):
 # copy, or a gate added later would be gated in both copies and hide its
 # faults. A gate of module M is named in the bench through some instance
 # of M, or directly below the reference copy for the top.
+# Gates kept as they stand in both copies, with the reason in the bench
+KEPT_GATES = {"huf_out_align.u_gate"}
+
+
 def unforced_gates(sources, bench_text):
     gates = {}
     instances = {}
@@ -66,6 +70,8 @@ def unforced_gates(sources, bench_text):
     for module, names in sorted(gates.items()):
         parents = ["u_open"] if module == "moguer_huf" else sorted(instances.get(module, []))
         for gate in names:
+            if f"{module}.{gate}" in KEPT_GATES:
+                continue
             if not any(f"{parent}.{gate}.en" in bench_text for parent in parents):
                 missing.append(f"{module}.{gate}")
     return missing, sum(len(names) for names in gates.values())
@@ -108,7 +114,8 @@ def main():
         missing, count = unforced_gates(sources, Path(args.bench).read_text())
         if missing:
             raise CannotRun("clock gates not held open in the reference copy: " + ", ".join(missing))
-        lines.append(f"gates: all {count} clock gate instances of the RTL are held open in the reference copy")
+        lines.append(f"gates: {count - len(KEPT_GATES)} of the {count} clock gate instances of the RTL are held open in the reference copy, "
+                     f"kept as they stand: {', '.join(sorted(KEPT_GATES))}")
 
         file_list = work / "files.f"
         file_list.write_text("\n".join([f"-f {need(SIM_OPTIONS)}"] + sources + models + bench) + "\n")

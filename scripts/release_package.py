@@ -26,16 +26,17 @@ RECORD_PERCENT = 2.0
 
 # Verdict line of each own check's report
 VERDICTS = {
-    "equiv":          r"^equiv \S+: PASS$",
-    "flat_timing":    r"^flat_timing: PASS$",
-    "idle_power":     r"^idle_power: PASS$",
-    "release_check":  r"^release_check: PASS\b",
-    "scan_shift":     r"^result\s+PASS$",
-    "utilization":    r"^utilization: PASS$",
-    "view_check":     r"^view_check: \S+ PASS$",
-    "vt_share":       r"^vt_share: PASS$",
-    "xcheck_netlist": r"^PASS: xcheck \S+ netlist$",
-    "xcheck_rtl":     r"^PASS: xcheck \S+ rtl$",
+    "equiv":           r"^equiv \S+: PASS$",
+    "flat_timing":     r"^flat_timing: PASS$",
+    "gating_lockstep": r"^gating_lockstep: PASS$",
+    "idle_power":      r"^idle_power: PASS$",
+    "release_check":   r"^release_check: PASS\b",
+    "scan_shift":      r"^result\s+PASS$",
+    "utilization":     r"^utilization: PASS$",
+    "view_check":      r"^view_check: \S+ PASS$",
+    "vt_share":        r"^vt_share: PASS$",
+    "xcheck_netlist":  r"^PASS: xcheck \S+ netlist$",
+    "xcheck_rtl":      r"^PASS: xcheck \S+ rtl$",
 }
 
 

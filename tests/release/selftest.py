@@ -24,7 +24,7 @@ CHECKS = {
     "huf_partition": ["equiv", "release_check", "scan_shift", "utilization", "view_check", "vt_share",
                       "xcheck_rtl", "xcheck_netlist"],
 }
-CHECKS["moguer_huf"] = CHECKS["huf_partition"] + ["flat_timing", "idle_power"]
+CHECKS["moguer_huf"] = CHECKS["huf_partition"] + ["flat_timing", "idle_power", "gating_lockstep"]
 PASS_LINES = {
     "equiv": "equiv {level}: PASS",
     "release_check": "release_check: PASS, none refers to the withdrawn shape",
@@ -36,6 +36,7 @@ PASS_LINES = {
     "xcheck_netlist": "PASS: xcheck {level} netlist",
     "flat_timing": "flat_timing: PASS",
     "idle_power": "idle_power: PASS",
+    "gating_lockstep": "gating_lockstep: PASS",
 }
 WITHDRAWN = "fakeram_256x128"
 
