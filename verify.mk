@@ -127,6 +127,34 @@ xcheck-selftest:
 .PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-sim xcheck-selftest
 
 # ============================================================================
+# Clock gates against gates held open
+# ============================================================================
+
+# The top as built and a copy with every clock gate forced open take the
+# same stimulus, and any difference at a port in any cycle fails.
+LOCKSTEP_SEEDS  := 1 2 3
+
+# Every seed runs, and any miss fails the target at the end.
+gating-lockstep:
+	@status=0; \
+	for seed in $(LOCKSTEP_SEEDS); do \
+	    python3 scripts/gating_lockstep.py --build $(BUILD) --seed $$seed || status=1; \
+	done; \
+	verdict=PASS; [ $$status = 0 ] || verdict=FAIL; \
+	{ cat $(foreach seed,$(LOCKSTEP_SEEDS),$(BUILD)/moguer_huf/checks/gating_lockstep_seed$(seed).txt); \
+	  echo "gating_lockstep: $$verdict"; } > $(BUILD)/moguer_huf/checks/gating_lockstep.txt; \
+	exit $$status
+
+# One bench run, called by scripts/gating_lockstep.py with the list it wrote
+gating-lockstep-sim:
+	$(call simulate,$(LOCKSTEP_LIST),huf_gating_lockstep_tb,$(LOCKSTEP_SEED))
+
+gating-lockstep-selftest:
+	bash tests/selftest/gating_lockstep.sh $(BUILD)
+
+.PHONY: gating-lockstep gating-lockstep-sim gating-lockstep-selftest
+
+# ============================================================================
 # Layout checks of the final views
 # ============================================================================
 
@@ -255,12 +283,30 @@ idle-power:
 	    --run '$(ACTIVITY_RUN)' --activity '$(ACTIVITY_OPTIONS)' \
 	    --power-command '$(IDLE_POWER_COMMAND)' $(IDLE_POWER_OPTIONS)
 
+# The same figures on the top's netlist of an earlier stage, with wires
+# estimated from the placement, to judge a change before routing. The
+# partition's final views stand in for it.
+POWER_STAGE ?= 4_clock
+
+stage-power: LAYOUT_THREADS := 1
+stage-power:
+	mkdir -p $(BUILD)/moguer_huf/logs
+	FLOW_LEVEL=moguer_huf FLOW_BUILD=$(BUILD)/moguer_huf VIEW_STAGE=$(POWER_STAGE) \
+	BLOCK_LEFS="$(call block_lefs,moguer_huf)" BLOCK_LIBS="$(call block_libs,moguer_huf)" \
+	    $(call layout,scripts/stage_views.tcl,$(BUILD)/moguer_huf/logs/stage_views_$(POWER_STAGE).log)
+	python3 scripts/idle_power.py --build $(BUILD) --threads $(IDLE_POWER_THREADS) \
+	    --top-netlist $(BUILD)/moguer_huf/stage_views/moguer_huf_$(POWER_STAGE).v \
+	    --top-spef $(BUILD)/moguer_huf/stage_views/moguer_huf_$(POWER_STAGE).spef \
+	    --work $(BUILD)/idle_power_$(POWER_STAGE) --report $(BUILD)/moguer_huf/checks/idle_power_$(POWER_STAGE).txt \
+	    --run '$(ACTIVITY_RUN)' --activity '$(ACTIVITY_OPTIONS)' \
+	    --power-command '$(IDLE_POWER_COMMAND)' $(IDLE_POWER_OPTIONS)
+
 idle-power-selftest: LAYOUT_THREADS := 1
 idle-power-selftest:
 	IDLE_POWER_COMMAND='$(IDLE_POWER_COMMAND)' BUILD=$(BUILD) \
 	    bash tests/selftest/idle_power.sh $(IDLE_POWER_OPTIONS)
 
-.PHONY: idle-power idle-power-selftest
+.PHONY: idle-power idle-power-selftest stage-power
 
 # ============================================================================
 # Hold census of the top
@@ -295,7 +341,8 @@ hold-census:
 # and any failure fails the whole.
 OWN_CHECKS      := scan_shift:scan-shift xcheck:xcheck equiv:equiv vt_share:vt-share \
                    utilization:utilization release_final:release-check-final \
-                   flat_timing:flat-timing idle_power:idle-power view_check:view-check
+                   flat_timing:flat-timing idle_power:idle-power view_check:view-check \
+                   gating_lockstep:gating-lockstep
 OWN_CHECK_JOBS  := 4
 
 own-check-%:
