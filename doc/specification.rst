@@ -731,8 +731,9 @@ Reset check            No control output of either level is unknown in any
                        cycle after reset, in four-state simulation of the
                        RTL and of the final netlists
 Gating lockstep        The top's RTL and a copy of it with every clock gate
-                       held open show the same values at every port in
-                       every cycle after reset, under the same stimulus
+                       but the output aligner's held open show the same
+                       values at every port in every cycle after reset,
+                       under the same stimulus
 Equivalence            The final netlist of each level equals its RTL with
                        ``scan_en`` low
 Flat timing            Top and partition netlists linked, each level's
