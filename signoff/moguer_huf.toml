@@ -58,6 +58,21 @@ gds  = "build/huf_partition/final/huf_partition.gds"
 lib  = { slow = "build/huf_partition/final/huf_partition_slow.lib", typical = "build/huf_partition/final/huf_partition_typical.lib", fast = "build/huf_partition/final/huf_partition_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Clock gating bench
+# ----------------------------------------------------------------------------
+
+# Descriptors, halts, attribute writes, resets and error blocks around the
+# core gate closing, checked at the ports against the cycles with the gates
+# held open.
+[[extra_bench]]
+top       = "moguer_huf_gating_tb"
+files     = ["tb/huf_tb_pkg.sv", "tb/fakeram_256x64.sv", "tb/fakeram7_256x256.sv",
+             "tb/huf_tb_axi_mem.sv", "tb/huf_tb_lit_check.sv", "tb/huf_tb_clock_check.sv",
+             "tests/gating/moguer_huf_gating_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=gaps", "+test=control", "+test=resets", "+test=errors"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
