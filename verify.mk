@@ -301,12 +301,28 @@ stage-power:
 	    --run '$(ACTIVITY_RUN)' --activity '$(ACTIVITY_OPTIONS)' \
 	    --power-command '$(IDLE_POWER_COMMAND)' $(IDLE_POWER_OPTIONS)
 
+# The top's power by unit and by clock, over the activity that the idle
+# power check recorded, with the same netlist, parasitics and views.
+POWER_BREAKDOWN_DIR ?= $(BUILD)/moguer_huf/power_breakdown
+POWER_ACTIVITY      ?= $(BUILD)/moguer_huf/idle_power/power
+
+power-breakdown: LAYOUT_THREADS := 4
+power-breakdown:
+	mkdir -p $(POWER_BREAKDOWN_DIR)
+	POWER_LIBS="$(TYPICAL_LIBS) $(call view_of,moguer_huf,MACRO_LIBS) $(BUILD)/huf_partition/final/huf_partition_typical.lib" \
+	POWER_NETLIST=$(BUILD)/moguer_huf/final/moguer_huf.v POWER_DESIGN=moguer_huf \
+	POWER_SDC=constraints/moguer_huf.func.sdc POWER_SPEF=$(BUILD)/moguer_huf/final/moguer_huf.spef \
+	POWER_RUNS="$(POWER_BREAKDOWN_DIR)/load $(POWER_ACTIVITY)/moguer_huf_load.saif idle_power_window/bench/dut \
+	            $(POWER_BREAKDOWN_DIR)/idle $(POWER_ACTIVITY)/moguer_huf_idle.saif idle_power_window/bench/dut" \
+	    $(call layout,scripts/power_breakdown.tcl,$(POWER_BREAKDOWN_DIR)/power_breakdown.log)
+	cat $(POWER_BREAKDOWN_DIR)/load.breakdown.txt $(POWER_BREAKDOWN_DIR)/idle.breakdown.txt
+
 idle-power-selftest: LAYOUT_THREADS := 1
 idle-power-selftest:
 	IDLE_POWER_COMMAND='$(IDLE_POWER_COMMAND)' BUILD=$(BUILD) \
 	    bash tests/selftest/idle_power.sh $(IDLE_POWER_OPTIONS)
 
-.PHONY: idle-power idle-power-selftest stage-power
+.PHONY: idle-power idle-power-selftest stage-power power-breakdown
 
 # ============================================================================
 # Hold census of the top
