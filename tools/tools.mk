@@ -38,8 +38,12 @@ NETLIST_SIM_OPTIONS := -nospecify --threads 2 --build-threads 2
 # {list}, {top}, {seed} and {threads}. The activity options add one window's
 # file, the bench path of the design (dotted) and the window start in ps. The
 # file covers the start up to $finish and holds nets only, since the cell
-# models are cell-defined leaves.
+# models are cell-defined leaves. Every flop and latch of the cell models
+# starts from a random value drawn from the seed, as in silicon, because a
+# register that the workload never writes would otherwise stay unknown and
+# hide the switching of the logic behind it.
 ACTIVITY_RUN     = $(SIM_TOOL) sim -f {list} --top {top} --seed {seed} -nospecify \
+                       -initreg random:{seed} \
                        --timescale 1ns/1ps --threads {threads} --build-threads {threads}
 ACTIVITY_OPTIONS = --activity {file} --activity-scope {scope} --activity-from {start_ps}
 
