@@ -357,6 +357,23 @@ def unknown_share(levels, duration):
     return 100 * time_unknown / (nets * duration), 100 * hidden / max(1, counted + hidden)
 
 
+def unknown_registers(levels, duration):
+    """Registers whose output stays unknown through the whole window, and the
+    count of registers looked at."""
+    stuck = []
+    count = 0
+    for below, netlist, activity in levels:
+        for master, name, connections in netlist["cells"]:
+            pins = dict(connections)
+            output = pins.get("QN", pins.get("Q"))
+            if "CLK" not in pins or output is None:
+                continue
+            count += 1
+            if activity[output][2] >= duration:
+                stuck.append("/".join(below + (name,)))
+    return stuck, count
+
+
 # ============================================================================
 # Power
 # ============================================================================
@@ -518,6 +535,16 @@ def main():
                             write_pin_saif(pin_files[level, name], duration, levels[level]).items()})
         unknown[name] = unknown_share(levels[TOP] + levels[PARTITION], duration)
 
+        # A register that the workload never writes keeps its power-up value in
+        # silicon, but stays unknown in a run from X and hides the switching of
+        # the logic behind it, so the runs must start every register at random.
+        # In the idle window the port registers keep the bench's undefined data.
+        stuck, registers = unknown_registers(levels[TOP] + levels[PARTITION], duration)
+        unknown[name] += (len(stuck),)
+        if stuck and name == "load":
+            raise CheckError(f"{len(stuck)} of {registers} registers stay unknown through the "
+                             f"load window, such as {stuck[0]}")
+
     # ---- power, one session a level
     top_macros = read_macro_libs(args.build_dir / TOP / "macros.tcl")
     partition_macros = read_macro_libs(args.build_dir / PARTITION / "macros.tcl")
@@ -595,6 +622,8 @@ def main():
               "unknown values     " + ", ".join(f"{name} window {unknown[name][0]:.2f}% of the net time, "
                                                 f"{unknown[name][1]:.1f}% of the toggles hidden"
                                                 for name in WINDOWS),
+              f"registers          {registers}, unknown through the whole window: "
+              + ", ".join(f"{name} {unknown[name][2]}" for name in WINDOWS),
               "",
               f"idle/load {ratio:.2f}% against a limit of {LIMIT_PCT:.0f}%"]
     if sparse:

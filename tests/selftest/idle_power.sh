@@ -150,4 +150,29 @@ new_case no_idle_window
 grep -v '^FIGURE idle_' "$source_dir/windows.log" > "$out/no_idle_window/windows.log"
 expect_failure no_idle_window 2 "no FIGURE idle_start_ns" "$@"
 
+# A register that stays unknown through the load window, as in a run from
+# X where the workload never writes it: its output net is made unknown for
+# the whole window in the load file.
+new_case stuck_register
+python3 - "$build" "$out/stuck_register/load.saif" <<'END'
+import re
+import sys
+sys.path.insert(0, "scripts")
+import idle_power
+build, path = sys.argv[1:]
+netlist = idle_power.read_netlist(idle_power.pathlib.Path(build) / "moguer_huf/final/moguer_huf.v", "moguer_huf")
+output = next(pins["QN"] if "QN" in pins else pins["Q"]
+              for _, _, connections in netlist["cells"]
+              for pins in [dict(connections)]
+              if "CLK" in pins and re.fullmatch(r"\w+", pins.get("QN", pins.get("Q", "-"))))
+text = open(path).read()
+duration = re.search(r"\(DURATION (\d+)\)", text).group(1)
+line = re.compile(rf"^\({output} \(T0 \d+\) \(T1 \d+\) \(TX \d+\) \(TC \d+\)\)$", re.M)
+text, count = line.subn(f"({output} (T0 0) (T1 0) (TX {duration}) (TC 0))", text)
+if count == 0:
+    sys.exit(f"no activity line for net {output}")
+open(path, "w").write(text)
+END
+expect_failure stuck_register 2 "registers stay unknown through the load window" "$@"
+
 exit $status
