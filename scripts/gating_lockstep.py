@@ -72,7 +72,7 @@ def unforced_gates(sources, bench_text):
         for gate in names:
             if f"{module}.{gate}" in KEPT_GATES:
                 continue
-            if not any(f"{parent}.{gate}.en" in bench_text for parent in parents):
+            if not any(re.search(rf"\b{parent}(\.\w+\[\w+\])*\.{gate}\.en\b", bench_text) for parent in parents):
                 missing.append(f"{module}.{gate}")
     return missing, sum(len(names) for names in gates.values())
 

@@ -250,6 +250,14 @@ module huf_gating_lockstep_tb;
     force u_open.u_partition_3.u_io.u_part_gate.en = 1'b1;
   end
 
+  for (genvar part = 0; part < PARTS; part++) begin : g_open_boundary
+    initial begin
+      force u_open.g_bnd[part].u_tbl_gate.en = 1'b1;
+      force u_open.g_bnd[part].u_rsp_gate.en = 1'b1;
+      force u_open.g_bnd[part].u_lw_gate.en  = 1'b1;
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_open_lane
     initial begin
       force u_open.u_partition_0.g_lane[lane].u_lane.u_lane_gate.en = 1'b1;
@@ -422,6 +430,42 @@ module huf_gating_lockstep_tb;
         open_copy_closed++;
     end
     core_en_before = core_en;
+  end
+
+  // The core gate must also close: once no read is outstanding at the port,
+  // nothing is offered or owed and no port valid is high for QUIET_LIMIT
+  // cycles, its enable is low. The ports cannot show a gate that stays open,
+  // so only this check sees a term of the enable that never falls.
+  localparam int QUIET_LIMIT = 64;
+
+  int reads_out;
+  int quiet_cycles;
+
+  initial begin
+    reads_out    = 0;
+    quiet_cycles = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reads_out    = 0;
+      quiet_cycles = 0;
+    end else begin
+      if (m_axi_arvalid[GATED] === 1'b1 && m_axi_arready === 1'b1)
+        reads_out++;
+      if (m_axi_rvalid === 1'b1 && m_axi_rready[GATED] === 1'b1)
+        reads_out--;
+      if (reads_out == 0 && desc_valid !== 1'b1 && u_check.owed_count() == 0 &&
+          m_axi_arvalid[GATED] !== 1'b1 && m_axi_rvalid !== 1'b1 && lit_valid[GATED] !== 1'b1)
+        quiet_cycles++;
+      else
+        quiet_cycles = 0;
+      if (comparing && quiet_cycles == QUIET_LIMIT && u_gated.u_core_gate.en !== 1'b0) begin
+        if (mismatch_ports == 0)
+          $display("LOCKSTEP FAIL cycle %0d gate u_core_gate open after %0d quiet cycles", clk_cycle, QUIET_LIMIT);
+        mismatch_ports++;
+      end
+    end
   end
 
   // ==========================================================================

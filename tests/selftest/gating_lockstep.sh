@@ -13,7 +13,7 @@ failed=0
 
 # first_cycle LOG: cycle of the first mismatch that the check printed
 first_cycle() {
-    sed -n 's/^LOCKSTEP FAIL cycle \([0-9]*\) port .*/\1/p' "$1" | head -1
+    sed -n 's/^LOCKSTEP FAIL cycle \([0-9]*\) \(port\|gate\) .*/\1/p' "$1" | head -1
 }
 
 # bad_rtl NAME FILE OLD NEW: an RTL copy in which exactly one line changed
@@ -84,6 +84,22 @@ bad_rtl command huf_lane.sv \
 python3 scripts/gating_lockstep.py --build "$work/command" --rtl-dir "$work/command/rtl" \
     > "$work/command.log" 2>&1
 expect_fault command $?
+
+# ============================================================================
+# Count of outstanding reads that never returns to zero
+# ============================================================================
+
+# Both change only power, so the ports show nothing and the quiet-gate check
+# must fail on them.
+bad_rtl count_up huf_fetch.sv "    end else if (ar_taken && !r_accept) begin" "    end else if (ar_taken) begin"
+python3 scripts/gating_lockstep.py --build "$work/count_up" --rtl-dir "$work/count_up/rtl" \
+    > "$work/count_up.log" 2>&1
+expect_fault count_up $?
+
+bad_rtl count_term huf_fetch.sv "                      | (reads_out_q != 8'd0)" "                      | (reads_out_q != 8'd2)"
+python3 scripts/gating_lockstep.py --build "$work/count_term" --rtl-dir "$work/count_term/rtl" \
+    > "$work/count_term.log" 2>&1
+expect_fault count_term $?
 
 # ============================================================================
 # Bench that leaves one gate of the reference copy gated
