@@ -284,3 +284,66 @@ open.
        difference is listed as an open item.
      - Lockstep check (first difference at cycle 2,198 before the aligner's
        gate was held as designed)
+
+The boundary's bus gates were added after the first layouts of the change
+showed full-load power 0.2 mW above release 1.0's. A second reviewer, with
+the same inputs and no part in the change, reviewed them, with the results
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - A literal line that the literal buffers hold until a read lets it
+       write waits in the gated boundary register, and the next line of
+       the same partition overwrites it.
+     - Moderate
+     - None needed: the boundary register is a one-cycle stage, as in
+       release 1.0, whose load enable was already the same valid, and the
+       literal buffers take the line in the cycle after it. The plan now
+       says that the words are read only in that cycle.
+     - Lockstep check (bus gates held open in the reference copy, so its
+       bus registers load in every cycle), ``order`` (held writes)
+   * - 27
+     - The bus gates stay closed through reset, so the bus registers keep
+       their power-up or last values, against the reset rules of sections
+       2.2 and 2.3.
+     - Moderate
+     - The registers had no reset in release 1.0 either. Sections 2.2 and
+       2.3 now except the bus gates and say that the registers have none.
+     - Reset check (no control output unknown after reset, RTL and
+       netlists), lockstep check (resets in traffic)
+   * - 28
+     - The bus gates lower full-load power only, so the idle ratio rises.
+     - Minor
+     - None: the ratio rose from 1.20% to 1.27% (runs B10 and IP4), far
+       below the aim of 7.5%. The plan says that these gates serve
+       full-load power.
+     - Run IP4
+   * - 29
+     - The enables have no budget, and the literal-line enable leaves the
+       partition through its pin, so hold at the gate may be small.
+     - Minor
+     - The enables are held to the clock-gate checks of the sign-off
+       timing at every corner, with the partition's views.
+     - Sign-off timing of the top (clock-gate setup and hold)
+   * - 30
+     - The argument that a gated register misses only edges at which it
+       would not change no longer holds for the bus registers.
+     - Minor
+     - The plan now states the exception and the rule that replaces it.
+     - Lockstep check
+   * - 31
+     - The read-data valid of each partition is a decode of the read ID, not
+       one register, and the shared read valid would open all four gates.
+     - Minor
+     - None needed: the enable is the decode of the fetcher's valid and ID
+       registers, stable through the cycle, so each gate opens for its own
+       partition's beats only. The plan now says so.
+     - Lockstep check, run IP4 (read-data gates' activity)

@@ -109,9 +109,10 @@ more than twice the pipeline, which also covers one round trip of every partitio
 handshake. The minimum assertion of ``reg_rst_n`` is 4 ``reg_clk`` cycles: two
 for its pipeline and two for the AXI4-Lite handshakes.
 
-Every clock gate is open while its domain's registered reset is asserted and
-for 4 cycles after it, the core gate for 12, so that gated registers receive
-the reset. The
+Every clock gate but the boundary's bus gates is open while its domain's
+registered reset is asserted and for 4 cycles after it, the core gate for
+12, so that gated registers receive the reset. The bus registers have no
+reset. The
 partition's ``rst_n`` and ``part_clk_en`` pin registers, and every
 gate-enable register, are clocked ahead of the gate that they control.
 
@@ -133,7 +134,8 @@ The drive is idle most of its life, so the top's tree is gated at its root
 and stands still while no block is in flight. Every clock gate is an
 integrated gate behind ``huf_clock_gate``, whose test enable is ``scan_en``,
 so that every gate is open during scan shift. A gate's enable comes from a
-register that is set in reset and clocked ahead of the gate.
+register that is set in reset and clocked ahead of the gate, except at the
+boundary's bus gates below.
 
 The core gate ``u_core_gate`` stands at the root of the top's tree and
 drives every register of the top but the free ones listed below. The unit
@@ -146,8 +148,10 @@ the following table, with register counts from the netlist of release 1.0.
 =======================================  ==============  =========
 Branch                                   Gate            Registers
 =======================================  ==============  =========
-Descriptor queue past its port stage,    Core            7,530
+Descriptor queue past its port stage,    Core            4,358
 scheduler, fetcher, boundary registers
+but the wide buses
+Boundary wide buses, 12 groups           Core, bus       3,172
 Weight decoder                           Core, unit      4,545
 Table builder                            Core, unit      3,023
 Literal buffers and their eight SRAMs    Core, unit      4,706
@@ -155,6 +159,21 @@ Output aligner                           Core, unit      2,353
 Free registers                           None            157
 Register file                            ``reg_clk``     125
 =======================================  ==============  =========
+
+Below the core gate, each partition's boundary has three more gates, one for
+each of its wide buses: the table write (266 registers), the read data
+(259) and the literal line (268). Each is enabled by its bus's valid, which
+is a register output (for the read data, a decode of the fetcher's valid
+and ID registers) that stays stable through the cycle whose closing edge
+loads the bus, so the registers behind these gates have no load enable and
+take an edge only when a word arrives. They have no reset, keep their last
+word through a reset as in release 1.0, and are read only in the cycle
+after their valid, so with these gates held open they would load in every
+cycle and change no port. The enables are held to the clock-gate setup and
+hold checks of the sign-off timing. Under load each bus carries a word
+in a small share of the cycles, and these 3,172 registers otherwise
+toggled their clock pins in every cycle. The command and request
+registers, about 100 a partition, keep their load enables.
 
 The core enable register is set while ``rst_n``'s fan-out stage is low and
 for 12 cycles after it, which covers the partitions' own reset pipeline and
@@ -176,8 +195,8 @@ cycles.
 - Any unit gate's enable register is set.
 
 A gated register may miss an edge only where its next value equals its
-present one, so the enable must be set in every cycle in which a gated
-register can change. A change in cycle t follows either from gated state that
+present one, the bus registers aside, so the core enable must be set in
+every cycle in which a gated register can change. A change in cycle t follows either from gated state that
 was active in cycle t-1, which the terms cover, or from a change in cycle t-1
 at a free register or a port that a gated register reads. The free
 registers that gated registers read are the descriptor port stage, which
@@ -672,14 +691,20 @@ is legalized, so the leaves of the band stay short. The moved leaves of each
 branch get a buffer of their own beside the branch, which drives their long
 wire.
 
-The core gate and the four unit gates of section 2.3 stand beside the root of
-the top's tree, after the delay buffers ahead of it, and each gate's enable
-register stands beside its gate. The clock script finds them as the clock-gate
-cells of the top and the registers that drive their enable pins, places them
-in a row beside the root, and locks them before the tree is built. The tree
-builder then makes one tree below each gate and one for the free registers,
-and balances their leaves. While no block is in flight only the free tree,
-about 300 registers, and the gates' clock pins are clocked.
+The core gate of section 2.3 stands beside the ``clk`` port, at the root of
+the top's tree, with its enable register beside it. The placement script
+finds it as the clock-gate cell that ``clk`` drives directly, with the
+register and buffers that drive its enable pin, places them in the row of
+the port and locks them before the tree is built. The tree builder then
+makes the tree of the free registers and, below the gate, the core tree,
+in which the unit gates stand inside their units as in release 1.0. While
+no block is in flight only the free tree, 157 registers, and the gate's
+clock pin are clocked.
+
+The north band's leaves are moved into the band after the tree is built.
+With the gate at the root they came out up to 50 ps early against the mean
+of the top's registers, so each moved leaf whose registers lie more than
+10 ps early gets delay buffers ahead of it, beside it.
 
 ``reg_clk`` has 125 registers against 22,000 on ``clk``, so its own tree is
 about 450 ps shorter. Paths join the two trees, so buffers at the root of
