@@ -87,6 +87,18 @@ V3     b07b0de     moguer_huf       view check      --        --           --   
 RL1    489deca     both             release         --        --           --         --        --     top sign-off failed: disk full in the fault check
 RL2    489deca     both             release         +19.6     0            +18.4      --        0      release 1.0: SIGNOFF PASS at both levels, package PASS
 MP1    86f6ca9     huf_partition    mutants         --        --           --         --        --     29 of 30 all, 19 of 20 control
+PB1    489deca     moguer_huf       power split     --        --           --         --        --     idle top 15.43 mW: 10.10 free registers, 4.91 tree
+IP3    92a23c9     both             idle power      --        --           --         --        --     RL2 from random start: 14.52%, 108.769 mW
+G1     e492cda     moguer_huf       clock tree      0.0       0.0          0.0        --        --     six gates at root, 7,475 hold buffers, idle 1.37%
+G2     scratch     moguer_huf       clock tree      0.0       0.0          0.0        --        --     core gate alone, skew 162 ps, band 50 ps early
+G3     fbf1428     moguer_huf       clock tree      0.0       0.0          0.0        --        --     band delay, skew 70 ps, idle 1.16%
+B10    fbf1428     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      82.5%, full load 108.871 mW (IP1 method)
+ST7    ff12d6b     moguer_huf       sign-off        +16.5     0            +15.4      --        0      failed: mutants 24 of 30, levels (old partition run)
+MT1    92a23c9     moguer_huf       mutants         --        --           --         --        --     24 of 30 all, 19 of 20 control
+LS1    ccdabe9     moguer_huf       lockstep        --        --           --         --        --     3 seeds pass, self-test 5 of 5
+B11    7cee0c5     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      82.3%, bus gates, 13,288 hold buffers
+IP4    7cee0c5     both             idle power      --        --           --         --        --     idle 1.27%, full load 103.983 mW
+MT2    7cee0c5     moguer_huf       mutants         --        --           --         --        --     24 of 30 all, 19 of 20 control
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -116,6 +128,11 @@ MP1    86f6ca9     huf_partition    mutants         --        --           --   
 - ``rl2_release.rst``: the release runs of release 1.0 and their package.
 - ``mp1_partition_mutants.rst``: the partition's mutant survivors and the
   empty-stream check of the ``order`` run.
+- ``pb1_power_breakdown.rst``: release 1.0's top power by unit and by clock.
+- ``ip3_unknown_registers.rst``: the registers unknown through the load
+  window and the random start of the activity runs.
+- ``b11_power_recovery.rst``: the top's root gating from the clock-stage
+  trials to the final layout, and its bus gates.
 
 Run V1 is the view check on the build that ST3 signed off, read in place; its
 figures and tolerance are in the Chip Integration Notes, section 9. Run V2 is
