@@ -699,7 +699,13 @@ the port and locks them before the tree is built. The tree builder then
 makes the tree of the free registers and, below the gate, the core tree,
 in which the unit gates stand inside their units as in release 1.0. While
 no block is in flight only the free tree, 157 registers, and the gate's
-clock pin are clocked.
+clock pin are clocked. In the final layout of run B11 at the slow corner,
+the core gate's clock pin is reached 89.5 ps after the port, the top's
+``clk`` registers 552.6 to 622.3 ps after it (mean 597.8 ps), and the
+enable register stands 0.7 um from its gate. The bus gates of section 2.3
+are placed by the tree builder near their registers, and their clock pins
+are reached 437.5 to 497.1 ps after the port. The arrival table below is
+that of release 1.0.
 
 The north band's leaves are moved into the band after the tree is built.
 With the gate at the root they came out up to 50 ps early against the mean
