@@ -14,7 +14,7 @@ huf_partition,excepted_endpoints,0
 huf_partition,exceptions,2
 huf_partition,hold_slack_ns,0.010353
 huf_partition,period_ns,0.952
-huf_partition,power_mw,96.7186
+huf_partition,power_mw,96.2932
 huf_partition,setup_slack_ns,0.086758
 huf_partition,synth_cells,40108
 huf_partition,timed_endpoints,43880
@@ -27,16 +27,16 @@ moguer_huf,bench_literals_per_kcycle,9569
 moguer_huf,bench_load_end_ns,46062
 moguer_huf,bench_load_start_ns,98
 moguer_huf,bench_tiny_literals_per_kcycle,1107
-moguer_huf,cell_area_um2,16995.2
+moguer_huf,cell_area_um2,16763.2
 moguer_huf,core_area_um2,192247
 moguer_huf,die_area_um2,196087
 moguer_huf,excepted_endpoints,0
 moguer_huf,exceptions,2
-moguer_huf,hold_slack_ns,0.018393
+moguer_huf,hold_slack_ns,0.01313
 moguer_huf,literals_per_kcycle_per_lane,2392.25
 moguer_huf,period_ns,0.952
-moguer_huf,power_mw,490.115
-moguer_huf,setup_slack_ns,0.019584
-moguer_huf,synth_cells,81590
-moguer_huf,timed_endpoints,99578
-moguer_huf,wire_length_um,1.60444e+06
+moguer_huf,power_mw,485.312
+moguer_huf,setup_slack_ns,0.032756
+moguer_huf,synth_cells,73381
+moguer_huf,timed_endpoints,99656
+moguer_huf,wire_length_um,1.6505e+06
