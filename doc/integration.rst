@@ -31,14 +31,24 @@ File                              Content
 ``LEVEL.shift.sdc``               Scan shift constraints
 ================================  ==================================================
 
-Figures below come from the release run RL2 (commit 489deca), which built
-both levels from RTL to GDS in a clean checkout and signed them off with the
-release bars. Its layouts are B9 at the top and the partition that runs SP4
-and SP5 signed off: the GDS files that RL2 built are byte-identical to those
-of B9 and SP5. Sign-off figures are those of RL2's sign-off runs, and the
-figures that the sign-off runs do not record were measured on the RL2 build
-by the view check (section 9), which ``make view-check`` runs and the
-release package holds. It writes the tables of sections 2, 3.3 and 6.2 to
+Release 1.1 gates the top's clock tree at its root (section 2.4) and leaves
+the partition as release 1.0 built it. Figures below come from two release
+runs, each of which built both levels from RTL to GDS in a clean checkout
+and ran sign-off with the release bars. The figures that the gating can move
+(the top's clock arrivals and balance, port timing, pins and pin loads,
+power and drop, hold buffers, scan chains and scan enable, the known limits
+and the view check) come from run RL3 of release 1.1 (commit c903930), and
+those that it cannot move (the partition's own figures, the supply grid, the
+bump array and the memories) from run RL2 of release 1.0 (commit 489deca).
+RL3's top is layout B11, and the partition GDS that it built is
+byte-identical to RL2's, which is that of runs SP4 and SP5. RL3's sign-off
+run passes at the partition. At the top it fails on the mutant bar (24 of 30
+caught against 26) and on the comparison with the recorded figures, which
+are still those of release 1.0, so release 1.1 is not signed off at the top.
+Sign-off figures are those of the runs' sign-off reports, and the figures
+that the sign-off runs do not record were measured on each build by the
+view check (section 9), which ``make view-check`` runs and the release
+package holds. It writes the tables of sections 2.2, 2.3, 3.3 and 6.2 to
 ``view_check_clocks.rst`` in each level's check folder, so that they can be
 refreshed after a layout change.
 
@@ -55,7 +65,7 @@ table.
 Clock pin    Place (um)        Function    Scan shift    Domain
 ===========  ================  ==========  ============  =================================
 ``clk``      x 0, y 186.54     952 ps      5,000 ps      All logic but the register file
-``reg_clk``  x 0, y 308.17     1,904 ps    5,000 ps      AXI4-Lite register file
+``reg_clk``  x 0, y 307.21     1,904 ps    5,000 ps      AXI4-Lite register file
 ===========  ================  ==========  ============  =================================
 
 ``reg_clk`` must be a synchronous divide-by-two of ``clk``, high for one
@@ -68,7 +78,7 @@ at 200 MHz with rising edges together.
 -------------------
 
 The insertion delay of each clock, from the clock pin to the register clock
-pins, is given at each corner in the following table (RL2). Earliest and
+pins, is given at each corner in the following table (RL3). Earliest and
 latest include the partitions' registers, through the partitions' own clock
 tree arcs. The mean is that of the top's own registers, which is the
 reference of the port budgets. The sign-off constraints drive each clock pin
@@ -77,12 +87,12 @@ with ``BUFx4_ASAP7_75t_R``, whose delay is taken off the figures.
 =======  =======  =========  ========  =====  ======  ==============  ========  ==================
 Corner   Clock    Registers  Earliest  Mean   Latest  Partition pins  Pin slew  Driver (taken off)
 =======  =======  =========  ========  =====  ======  ==============  ========  ==================
-slow     clk      22301      492.7     543.5  622.0   189.9 to 217.0  22.5      5.0 / 7.1
-slow     reg_clk  125        519.0     552.2  586.0   -               14.2      1.5 / 1.9
-typical  clk      22301      371.8     406.5  475.9   151.2 to 173.7  15.2      3.3 / 4.7
-typical  reg_clk  125        383.3     407.8  432.6   -               9.5       1.0 / 1.2
-fast     clk      22301      296.3     327.3  391.0   129.1 to 148.8  11.5      2.6 / 3.6
-fast     reg_clk  125        302.3     321.5  341.0   -               7.0       0.7 / 0.9
+slow     clk      22314      481.3     553.5  615.7   182.8 to 208.6  21.5      4.5 / 6.6
+slow     reg_clk  125        525.4     558.9  592.5   -               14.2      1.5 / 1.9
+typical  clk      22314      363.0     411.4  462.0   145.4 to 166.7  14.6      3.0 / 4.3
+typical  reg_clk  125        388.0     412.5  437.0   -               9.5       1.0 / 1.2
+fast     clk      22314      294.6     329.9  377.4   124.2 to 142.7  11.1      2.4 / 3.4
+fast     reg_clk  125        305.9     325.0  344.2   -               7.0       0.7 / 0.9
 =======  =======  =========  ========  =====  ======  ==============  ========  ==================
 
 Inside each partition the registers lie 299.0 to 366.9 ps (slow), 219.2 to
@@ -98,9 +108,9 @@ The port budgets of section 3.1 count from the mean register arrival of each
 clock, and the minimum delay of every port is 0 ps from it, because the
 sign-off constraints take a register clocked at that mean as the reference of
 every port. The chip's tree must therefore treat ``clk`` and ``reg_clk`` as
-sinks whose insertion delay is the mean of section 2.2 (for ``clk`` 543.5 ps
-slow, 406.5 ps typical and 327.3 ps fast, for ``reg_clk`` 552.2, 407.8 and
-321.5 ps), and must clock the far register of each interface at that time. A
+sinks whose insertion delay is the mean of section 2.2 (for ``clk`` 553.5 ps
+slow, 411.4 ps typical and 329.9 ps fast, for ``reg_clk`` 558.9, 412.5 and
+325.0 ps), and must clock the far register of each interface at that time. A
 far register clocked ahead of the mean shortens the hold time of its inputs to
 the block by as much, and one clocked after it shortens the hold time of the
 block's outputs to it.
@@ -111,26 +121,55 @@ clock arrival and captures it at the capture register's late arrival, with no
 common clock path credited between the two. The 5% derates on about 330 ps of
 insertion leave each input path about 30 to 40 ps short of hold at the fast
 corner (Run H1: hold census of the top, section 1), and hold buffers make it
-up: 1,468 on the AXI read data inputs, 616 on ``desc_*`` and 143 on the other
-inputs in B9 (Runs K0 to K8 and B3 to B9: the top's clock structure, section
-3).
+up: 1,561 on the AXI read data inputs, 566 on ``desc_*`` and 178 on the other
+inputs, of 13,288 in the top (RL3, ``make hold-census`` on its final layout
+at the fast corner).
 
 ``reg_clk`` must reach its pin with each rising edge aligned with a rising
 edge of ``clk`` at its own pin. Paths between the domains allow the skew of
-``reg_clk`` against ``clk`` at the pins that the following table gives (RL2),
+``reg_clk`` against ``clk`` at the pins that the following table gives,
 beyond the 30 ps and 8 ps of uncertainty that the block's constraints already
-hold.
+hold (RL3).
 
 =======  ====================  ===================  ====================  ===================  ================  ==============
 Corner   clk to reg_clk setup  clk to reg_clk hold  reg_clk to clk setup  reg_clk to clk hold  reg_clk earliest  reg_clk latest
 =======  ====================  ===================  ====================  ===================  ================  ==============
-slow     359.9                 97.5                 464.4                 121.4                -127.0            +94.4
-typical  533.5                 61.8                 623.0                 67.1                 -70.8             +59.7
-fast     624.6                 46.3                 713.3                 33.5                 -36.4             +44.6
+slow     391.0                 92.3                 496.8                 107.3                -112.3            +89.8
+typical  559.9                 53.8                 639.9                 67.8                 -71.1             +52.1
+fast     651.3                 38.1                 721.8                 39.5                 -42.1             +36.7
 =======  ====================  ===================  ====================  ===================  ================  ==============
 
 The fast corner binds both sides, so ``reg_clk`` may reach its pin at most
-44.6 ps after ``clk`` reaches its own, and at most 36.4 ps before it.
+36.7 ps after ``clk`` reaches its own, and at most 42.1 ps before it.
+
+2.4 Clock gates
+---------------
+
+The top stops its own ``clk`` tree while no block is in flight. Its clock
+gates are listed in the following table, with the latest arrival at each
+gate's clock pin after the ``clk`` pin at the slow corner, as the sign-off
+constraints drive that pin (RL3, ``make clock-report``).
+
+==============  ===============================================  =====  ==============
+Gate            Instances                                        Count  Clock pin (ps)
+==============  ===============================================  =====  ==============
+Core            ``u_core_gate``                                  1      89.5
+Units           ``u_weight_dec``, ``u_table_build`` (gate and    5      312.9 to 448.7
+                set gate), ``u_litbuf``, ``u_out_align``
+Boundary buses  ``g_bnd[N]``: ``u_tbl_gate``, ``u_rsp_gate``,    12     437.5 to 497.1
+                ``u_lw_gate``
+==============  ===============================================  =====  ==============
+
+The core gate stands beside the ``clk`` pin at the root of the tree, with
+its enable register 0.7 um from it, and drives every ``clk`` register of the
+top but 157 free ones, which include the descriptor port stage and the
+partitions' reset and enable pin registers. The unit gates stand inside
+their units below it. Each partition's table write, read data and literal
+line buses have a gate of their own below the core gate, opened only in the
+cycles in which the bus carries a word. The partitions keep their own five
+gates. A descriptor offered while the core gate is closed is taken in the
+same cycle, so the block behaves at its pins cycle for cycle as with every
+gate open, and the chip needs no wake-up signal. ``reg_clk`` has no gate.
 
 3 Ports
 =======
@@ -157,10 +196,12 @@ Interface          Edge   Clock     Input delay  Output delay  Load
 
 Every input, the clock pins included, is assumed driven by
 ``BUFx4_ASAP7_75t_R``, and every output to drive the load above. The input
-pins load their driver with 0.007 to 20.7 fF (``scan_in`` the most, up to
-1.4 fF on the function inputs), ``clk`` with 3.3 fF, ``rst_n`` with 8.8 fF
-and ``scan_en`` with 10.2 fF (RL2's slow view). The timed function outputs
-present 0.16 to 0.56 fF of their own, and the scan outputs up to 7.0 fF. ``scan_in[53]`` and
+pins load their driver with 0.007 to 21.8 fF (``scan_in`` the most, up to
+3.0 fF on the function inputs), ``clk`` with 3.0 fF, ``rst_n`` with 10.5 fF
+and ``scan_en`` with 0.8 fF (RL3's slow view). The timed function outputs
+present 0.16 to 5.7 fF of their own, the most on ``m_axi_arcache``,
+``m_axi_arprot`` and ``m_axi_arqos`` (2.8 to 5.7 fF) and at most 2.7 fF on
+the others, and the scan outputs up to 7.6 fF. ``scan_in[53]`` and
 ``scan_out[53]`` belong to ``reg_clk`` and the other scan ports to ``clk``.
 The scan ports carry data only in shift mode.
 
@@ -176,8 +217,8 @@ place is in the LEF. VDD and VSS are pins on M9 over the whole block.
 =========================================  =====  =====  =====  ===============
 Pins                                       Edge   Layer  Count  From - to (um)
 =========================================  =====  =====  =====  ===============
-``m_axi_*``                                North  M5     340    0.78 - 281.58
-``lit_*``                                  East   M4     266    182.70 - 306.83
+``m_axi_*``                                North  M5     340    0.78 - 291.95
+``lit_*``                                  East   M4     266    180.30 - 290.60
 ``s_axil_*``, ``desc_*``, clocks, resets   West   M4     240    175.50 - 317.29
 ``scan_in``, ``scan_out``, ``scan_en``     South  M5     109    188.75 - 199.50
 =========================================  =====  =====  =====  ===============
@@ -186,7 +227,7 @@ Pins                                       Edge   Layer  Count  From - to (um)
 ----------------------
 
 The following table gives the worst timing of each interface at its pins,
-against the clock at its clock pin, at each corner (RL2, sign-off
+against the clock at its clock pin, at each corner (RL3, sign-off
 constraints). The scan ports are left out, because they carry data only in
 shift mode. Setup and hold are the times by which data must arrive before
 and stay after a clock edge at the clock pin. A negative setup lets data
@@ -196,24 +237,24 @@ delay later. Outputs are given from the clock edge at the clock pin.
 =======  =========  =======  ======  ======  =====  =======  =============  ===============
 Corner   Interface  Clock    Inputs  Setup   Hold   Outputs  Latest output  Earliest output
 =======  =========  =======  ======  ======  =====  =======  =============  ===============
-slow     desc_*     clk      129     -192.7  416.9  1        904.2          679.5
-slow     lit_*      clk      1       -77.0   436.8  265      1027.8         645.6
-slow     m_axi_*    clk      266     -168.9  427.5  54       950.9          635.9
-slow     reg_rst_n  reg_clk  1       -319.0  437.6  0        -              -
-slow     rst_n      clk      1       -293.1  404.6  0        -              -
-slow     s_axil_*   reg_clk  38      -75.3   446.6  37       831.3          655.3
-typical  desc_*     clk      129     -177.7  329.4  1        665.9          496.7
-typical  lit_*      clk      1       -68.4   330.6  265      753.0          471.6
-typical  m_axi_*    clk      266     -159.5  334.6  54       706.3          478.2
-typical  reg_rst_n  reg_clk  1       -253.8  334.1  0        -              -
-typical  rst_n      clk      1       -231.1  314.7  0        -              -
-typical  s_axil_*   reg_clk  38      -89.3   340.6  37       594.6          474.5
-fast     desc_*     clk      129     -161.0  276.6  1        531.6          391.1
-fast     lit_*      clk      1       -56.5   269.3  265      593.4          370.7
-fast     m_axi_*    clk      266     -152.7  280.7  54       570.1          382.8
-fast     reg_rst_n  reg_clk  1       -208.9  269.9  0        -              -
-fast     rst_n      clk      1       -197.1  262.1  0        -              -
-fast     s_axil_*   reg_clk  38      -89.8   272.8  37       454.7          367.6
+slow     desc_*     clk      129     -194.7  452.4  1        910.0          697.8
+slow     lit_*      clk      1       -123.4  443.8  265      985.5          629.0
+slow     m_axi_*    clk      266     -189.0  426.9  54       896.7          621.4
+slow     reg_rst_n  reg_clk  1       -286.0  411.4  0        -              -
+slow     rst_n      clk      1       -312.5  446.3  0        -              -
+slow     s_axil_*   reg_clk  38      -67.7   455.9  37       856.2          661.8
+typical  desc_*     clk      129     -146.7  341.8  1        664.3          515.8
+typical  lit_*      clk      1       -94.7   333.6  265      712.0          462.2
+typical  m_axi_*    clk      266     -159.1  336.3  54       662.0          459.7
+typical  reg_rst_n  reg_clk  1       -232.3  316.2  0        -              -
+typical  rst_n      clk      1       -240.4  330.8  0        -              -
+typical  s_axil_*   reg_clk  38      -85.0   347.2  37       610.6          479.3
+fast     desc_*     clk      129     -113.0  277.4  1        523.1          405.5
+fast     lit_*      clk      1       -72.9   271.3  265      554.4          365.4
+fast     m_axi_*    clk      266     -135.9  285.5  54       532.7          366.6
+fast     reg_rst_n  reg_clk  1       -194.3  257.4  0        -              -
+fast     rst_n      clk      1       -201.2  266.8  0        -              -
+fast     s_axil_*   reg_clk  38      -87.5   278.0  37       467.0          371.3
 =======  =========  =======  ======  ======  =====  =======  =============  ===============
 
 Nineteen of the 73 ``m_axi_*`` output bits are constant (the fixed burst
@@ -273,13 +314,16 @@ following table.
 =================  =====  ================  ================  =====
 Level              Share  VDD               VSS               Run
 =================  =====  ================  ================  =====
-``huf_partition``  1.0%   0.157% (1.10 mV)  0.173% (1.21 mV)  RL2
-``moguer_huf``     2.0%   1.769% (12.4 mV)  1.616% (11.3 mV)  RL2
-Sum                3.0%   1.926%            1.789%
+``huf_partition``  1.0%   0.157% (1.10 mV)  0.173% (1.21 mV)  RL3
+``moguer_huf``     2.0%   1.768% (12.4 mV)  1.614% (11.3 mV)  RL3
+Sum                3.0%   1.925%            1.787%
 =================  =====  ================  ================  =====
 
-The partition draws 96.3 mW, and the whole block 490.1 mW, on the workload
-at the typical corner (RL2).
+The partition draws 96.3 mW, and the whole block 485.3 mW, on the workload
+at the typical corner (RL3). With the clocks running and no block in
+flight, the standard cells of the whole block draw 1.320 mW, 1.27% of the
+103.983 mW that they draw on the workload, against the specification's 15%
+(RL3, idle-power check on the final netlists, SRAMs apart).
 
 5 Resets
 ========
@@ -311,20 +355,20 @@ by a register on its own clock, or meet its budget of section 3.1.
 6.1 Chains
 ----------
 
-Scan is full, with 63,286 scan flops on the 54 chains of the following
-table. ``scan_en`` high selects shift, and it also opens the five clock gates
-of the top and the five of each partition. Both clocks shift at 200 MHz. The
-scan flops have only an inverted output, so each chain inverts its data when
-it holds an odd number of flops, which the scan-shift check records chain by
-chain.
+Scan is full, with 63,299 scan flops on the 54 chains of the following
+table (RL3). ``scan_en`` high selects shift, and it also opens the 18 clock
+gates of the top (section 2.4) and the five of each partition. Both clocks
+shift at 200 MHz. The scan flops have only an inverted output, so each chain
+inverts its data when it holds an odd number of flops, which the scan-shift
+check records chain by chain.
 
 ============  ========  ========  =====================================
 Chains        Clock     Flops     Content
 ============  ========  ========  =====================================
 0 to 39       clk       1,021 or  The partitions' chains, ten for each
                         1,022     copy, joined to the top's ports
-40 to 52      clk       1,715 or  The top's own ``clk`` registers
-                        1,716
+40 to 52      clk       1,716 or  The top's own ``clk`` registers
+                        1,717
 53            reg_clk   125       The register file
 ============  ========  ========  =====================================
 
@@ -333,27 +377,30 @@ Chains        Clock     Flops     Content
 
 ``scan_en`` is held constant in both modes, so sign-off does not time it. Its
 tree was timed apart, from the ``scan_en`` pin, with the result in the
-following table (RL2). Partition pins gives the arrival at the partitions'
+following table (RL3). Partition pins gives the arrival at the partitions'
 ``scan_en`` pins. Setup and hold are the times by which a change of
 ``scan_en`` must come before, and may come after, a clock edge at the clock
 pin.
 
-=======  ===========  ========  ======  ==========  ===============  =======  ======  ======
-Corner   Enable pins  Earliest  Latest  Worst slew  Partition pins   Clock    Setup   Hold
-=======  ===========  ========  ======  ==========  ===============  =======  ======  ======
-slow     22431        83.8      1833.5  159.6       572.7 to 1166.9  clk      1371.8  560.2
-slow     22431        83.8      1833.5  159.6       572.7 to 1166.9  reg_clk  1112.4  -217.2
-typical  22431        58.7      1233.1  128.3       415.5 to 792.6   clk      886.0   429.8
-typical  22431        58.7      1233.1  128.3       415.5 to 792.6   reg_clk  717.9   -141.4
-fast     22431        44.0      913.5   117.4       316.5 to 591.6   clk      638.8   357.7
-fast     22431        44.0      913.5   117.4       316.5 to 591.6   reg_clk  514.8   -96.9
-=======  ===========  ========  ======  ==========  ===============  =======  ======  ======
+=======  ===========  ========  ======  ==========  ================  =======  ======  ======
+Corner   Enable pins  Earliest  Latest  Worst slew  Partition pins    Clock    Setup   Hold
+=======  ===========  ========  ======  ==========  ================  =======  ======  ======
+slow     22457        117.1     2972.3  192.7       1172.7 to 2666.6  clk      2557.1  485.8
+slow     22457        117.1     2972.3  192.7       1172.7 to 2666.6  reg_clk  1828.5  -869.3
+typical  22457        84.6      1998.7  131.8       835.4 to 1787.6   clk      1703.7  356.8
+typical  22457        84.6      1998.7  131.8       835.4 to 1787.6   reg_clk  1190.2  -598.6
+fast     22457        65.4      1478.5  103.2       635.1 to 1316.8   clk      1241.9  286.5
+fast     22457        65.4      1478.5  103.2       635.1 to 1316.8   reg_clk  856.5   -441.3
+=======  ===========  ========  ======  ==========  ================  =======  ======  ======
 
 Inside a partition the enable reaches its 10,220 enable pins 22.3 to
 864.0 ps after the partition's pin at the slow corner (593.1 ps typical,
 442.7 ps fast), with a worst slew of 216.0 ps (RL2). A change of
-``scan_en`` must therefore settle 1.4 ns before the next clock edge at the
-slow corner, so shift and capture are separated by a slow tester cycle.
+``scan_en`` must therefore settle 2.6 ns before the next clock edge at the
+top's registers at the slow corner. The two tables add up to 3,530.6 ps from
+the ``scan_en`` pin to the last enable pin of a partition, against at least
+481.8 ps of clock insertion to its registers, so there it needs about 3.1 ns.
+Shift and capture are therefore separated by a slow tester cycle.
 
 7 Memories
 ==========
@@ -376,7 +423,7 @@ release withdraws ``fakeram_256x128``, and no netlist, DEF or GDS of either
 level refers to it: the build derives its macro list from the installed kit
 without that shape and fails on any reference to it, and the release check
 found none in the netlists, LEF, Liberty, DEF and GDS of either level in
-the release package of run RL2.
+the release package of run RL3.
 
 8 Known limits
 ==============
@@ -387,24 +434,24 @@ each with its figure and the run or build that gave it.
 ==============================================================  ==============================  ==========
 Limit                                                           Figure                          Run
 ==============================================================  ==============================  ==========
-The top's ``scan_en`` tree is a buffer chain, so scan enable    1,833.5 ps to the last enable   RL2
-changes only in slow tester cycles                              pin, 1,371.8 ps setup (slow)
+The top's ``scan_en`` tree is a buffer chain, so scan enable    2,972.3 ps to the last enable   RL3
+changes only in slow tester cycles                              pin, 2,557.1 ps setup (slow)
 The partition's ``scan_en`` tree has a slow slew                216.0 ps at slow, limit 320 ps  RL2
-``reg_clk`` must stay close to ``clk`` at the pins              -36.4 to +44.6 ps at fast       RL2
+``reg_clk`` must stay close to ``clk`` at the pins              -42.1 to +36.7 ps at fast       RL3
                                                                 (section 2.3)
-Counted from the pins, the mean of ``reg_clk``'s registers      8.7 ps slow, 1.3 ps typical,    RL2
-lies later than that of ``clk``'s, within the specification's   -5.8 ps fast
-10 ps but with 1.3 ps to spare at the slow corner
-Clock-to-output arcs count the pin's own capacitance on their   Up to 2.0 ps early at slow      RL2 views
-load axis, so a timer that leaves it out reads them early       (``s_axil_rdata[29]``)
+Counted from the pins, the mean of ``reg_clk``'s registers      5.4 ps slow, 1.1 ps typical,    RL3
+lies later than that of ``clk``'s, within the specification's   -4.9 ps fast
+10 ps, with 4.6 ps to spare at the slow corner
+Clock-to-output arcs count the pin's own capacitance on their   Up to 16.0 ps early at slow     RL3 views
+load axis, so a timer that leaves it out reads them early       (``m_axi_arcache[3]``, 5.7 fF)
 With ideal clocks the timer takes the clock tree path off the   About 345 ps at slow            SP4 build,
 clock-to-output arcs, so the views are meant for propagated                                     RL2's layout
 clocks
-Delay arcs hold nominal delays and need the chip's 5% OCV;      Up to 63.3 ps at slow           RL2
+Delay arcs hold nominal delays and need the chip's 5% OCV;      Up to 59.1 ps at slow           RL3
 check arcs already hold it
-The memories' timing is a typical view with a 10% derate, and   All SRAM paths                  RL2
+The memories' timing is a typical view with a 10% derate, and   All SRAM paths                  RL2, RL3
 their layout is absent, so figures at the SRAMs are estimates
-The drop at the partitions rests on the sign-off check's model  12.4 mV at ``u_partition_2``    RL2
+The drop at the partitions rests on the sign-off check's model  12.4 mV at ``u_partition_2``    RL3
 of a hardened block, which feeds its current at the middle of
 each supply pin
 ==============================================================  ==============================  ==========
@@ -433,32 +480,33 @@ The views and the sign-off reading differ by the terms of the following
 table, which the check takes into account as stated.
 
 ========================  ======================================  ===========================
-Term                      How the check treats it                 Largest (top, slow, RL2)
+Term                      How the check treats it                 Largest (top, slow, RL3)
 ========================  ======================================  ===========================
 Clock uncertainty         Left out of both, because the chip's    30 ps setup, 8 ps hold
                           constraints add their own
-OCV                       Check arcs hold the 5% derates of the   63.3 ps on a clock-to-output
+OCV                       Check arcs hold the 5% derates of the   59.1 ps on a clock-to-output
                           constraints; delay arcs (clock tree     arc
                           paths, clock-to-output) are nominal,
                           so the check scales them by 0.95 and
                           1.05 as the chip's timer will
-Driving cells             The views have none; the check times    7.1 ps at the ``clk`` pin;
-                          from the pins and reads each table at   10.4 ps of slew effect on a
+Driving cells             The views have none; the check times    6.6 ps at the ``clk`` pin;
+                          from the pins and reads each table at   9.9 ps of slew effect on a
                           the slews that the drivers give         check
-Pin capacitance           Read with each output's load, as the    2.0 ps
+Pin capacitance           Read with each output's load, as the    16.0 ps
                           timer does
-Tables and rounding       Linear between the tables' slew and     3.1 ps (measured)
+Tables and rounding       Linear between the tables' slew and     2.1 ps (measured)
                           load indices, values to 0.01 ps
 ========================  ======================================  ===========================
 
 The tolerance is therefore set at 5 ps. It covers the largest residual of
-the release build, 3.1 ps at the setup of the top's ``scan_in[34]``, whose
-14.6 fF of chain wiring give the driving cell a slow slew that lies between
-two of the tables' slew indices, and it stays a tenth of the 50 ps by which
-the check's self-test moves an arc. The largest differences of the release
-build (run RL2), over every port and clock pin, are given in the following
-table in picoseconds. On the B7 build (run V3) the largest was 2.9 ps, at
-the top's ``rst_n`` setup.
+release 1.0's build, 3.1 ps at the setup of the top's ``scan_in[34]`` (run
+RL2), whose 14.6 fF of chain wiring give the driving cell a slow slew that
+lies between two of the tables' slew indices, and it stays a tenth of the
+50 ps by which the check's self-test moves an arc. The largest differences
+of release 1.1's build (run RL3), over every port and clock pin, are given
+in the following table in picoseconds. The largest is 2.1 ps, at the setup
+of the top's ``scan_in[43]``, which carries 18.0 fF of chain wiring. On the
+B7 build (run V3) the largest was 2.9 ps, at the top's ``rst_n`` setup.
 
 =================  ================  =================  ================
 Level              Corner            Sign-off reading   Views' reading
@@ -466,9 +514,9 @@ Level              Corner            Sign-off reading   Views' reading
 ``huf_partition``  slow              0.73               0.52
 ``huf_partition``  typical           0.54               0.43
 ``huf_partition``  fast              0.36               0.30
-``moguer_huf``     slow              3.10               1.02
-``moguer_huf``     typical           2.70               1.29
-``moguer_huf``     fast              1.51               0.98
+``moguer_huf``     slow              2.14               1.11
+``moguer_huf``     typical           1.93               1.31
+``moguer_huf``     fast              1.57               1.00
 =================  ================  =================  ================
 
 Two paths can reach an output with different reconvergence credit, so the
