@@ -112,3 +112,80 @@ The release leaves open what the README lists, chiefly these items.
 
 The Chip Integration Notes, section 8, give the limits that the chip team
 must design to, each with its figure.
+
+5 Release 1.1
+=============
+
+Release 1.1 recovers idle power. The top's clock tree now stops while no
+block is in flight: a core gate at the root of the tree drives every
+register of the top but 157 free ones, the unit gates of release 1.0 stand
+below it, and each partition's table-write, read-data and literal-line
+registers at the boundary have a gate enabled by their bus's valid
+(Design Specification, section 2.3; review in the Design Review, section 4).
+The activity runs of the idle-power check now start every register at
+random, since 2,887 registers that the workload never writes had stayed
+unknown and hidden the switching behind them (run IP3). The partition, its
+GDS and its views are those of release 1.0, byte for byte. The function,
+the ports, the registers and the throughput are unchanged, and the locked
+testbench passes unchanged.
+
+5.1 Figures before and after
+----------------------------
+
+Release 1.0's figures come from run RL2, and its power figures were
+measured again by release 1.1's method in run IP3. Release 1.1's come from
+release run RL3 (commit c903930), whose layouts RL4 rebuilt. They are
+compared in the following table.
+
+===========================================  ==================  ==================
+Figure                                       Release 1.0         Release 1.1
+===========================================  ==================  ==================
+Idle standard-cell power, share of load      14.52% (IP3)        1.27%
+Idle standard-cell power                     15.788 mW (IP3)     1.320 mW
+Full-load standard-cell power                108.769 mW (IP3)    103.983 mW
+Top's clock network, load / idle             9.245 / 5.124 mW    7.751 / 0.554 mW
+Sign-off workload power, top                 490.1 mW            485.3 mW
+Literals per 1,000 cycles, workload          9,569               9,569
+Setup WNS, top, slow                         +19.6 ps            +32.8 ps
+Hold WNS, top, fast                          +18.4 ps            +13.1 ps
+Flat timing, setup / hold                    +13.8 / +10.4 ps    +21.2 / +10.4 ps
+Hold buffers, top                            11,312              13,288
+Instances as placed, top                     116,193             109,835
+SLVT share, top's own / whole design         4.0% / 3.0%         5.2% / 3.4%
+Static drop, top, worst rail                 1.769%              1.768%
+Port-register skew, top                      42.8 ps             31.6 ps
+Equivalence points, top                      4,991               5,030
+Scan, top                                    54 chains, 63,286   54 chains, 63,299
+Coverage, top, lines / branches              99.2% / 98.1%       99.2% / 98.1%
+Mutants, top, all / control                  26 of 30 / 19 of 20 24 of 30 / 19 of 20
+===========================================  ==================  ==================
+
+The clock-network figures are the top's own, from ``make power-breakdown``
+(runs PB1 and IP4), without the registers' clock pins.
+
+5.2 Status
+----------
+
+Release 1.1 is not signed off at the top. The partition's sign-off run with
+the release bars ends in SIGNOFF PASS (29 checks), and every check of the
+top's run passes but the mutant bar: 24 of 30 caught against 26. Two
+survivors lie in the count of outstanding reads that holds the core gate
+open, which changes power and no port, and four in logic that this release
+did not change; the miss stands in ``signoff/pending``. RL3's top run also
+failed its comparison with the recorded figures, which still held release
+1.0's, and RL4 was made after the record was refreshed. The own checks pass,
+the gating lockstep check among them, and the package was assembled and
+checked; its check fails only on the top's sign-off verdict.
+
+5.3 Rebuilding either release
+-----------------------------
+
+Each release is rebuilt from a clean checkout of its commit with ``make
+release``, which needs 40 GB free under ``build/`` since release 1.1 (it
+refuses to start with less; set ``RELEASE_FREE_GB`` to change it). Release
+1.0 is commit 489deca, and its script has no such check. Release 1.1's
+package was made from commit c903930 (RL3) and 1d7c5c4 (RL4), which differ
+only in the record of sign-off figures. The release script ends with
+``release: PASS`` only when both levels are signed off; otherwise it still
+builds, checks and packages both levels and ends with ``release: NOT SIGNED
+OFF`` and the level named.
