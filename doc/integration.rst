@@ -44,7 +44,9 @@ RL3's top is layout B11, and the partition GDS that it built is
 byte-identical to RL2's, which is that of runs SP4 and SP5. RL3's sign-off
 run passes at the partition. At the top it fails on the mutant bar (24 of 30
 caught against 26) and on the comparison with the recorded figures, which
-are still those of release 1.0, so release 1.1 is not signed off at the top.
+were still those of release 1.0. Run RL4 (commit 1d7c5c4), made after the
+record was refreshed, rebuilt the same GDS and failed on the mutant bar
+alone, so release 1.1 is not signed off at the top.
 Sign-off figures are those of the runs' sign-off reports, and the figures
 that the sign-off runs do not record were measured on each build by the
 view check (section 9), which ``make view-check`` runs and the release

@@ -99,6 +99,8 @@ LS1    ccdabe9     moguer_huf       lockstep        --        --           --   
 B11    7cee0c5     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      82.3%, bus gates, 13,288 hold buffers
 IP4    7cee0c5     both             idle power      --        --           --         --        --     idle 1.27%, full load 103.983 mW
 MT2    7cee0c5     moguer_huf       mutants         --        --           --         --        --     24 of 30 all, 19 of 20 control
+RL3    c903930     both             release         +32.8     0            +13.1      --        0      release 1.1: top FAIL on mutants and record, partition PASS
+RL4    1d7c5c4     both             release         +32.8     0            +13.1      --        0      release 1.1: top FAIL on mutants alone, partition PASS
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -133,6 +135,7 @@ MT2    7cee0c5     moguer_huf       mutants         --        --           --   
   window and the random start of the activity runs.
 - ``b11_power_recovery.rst``: the top's root gating from the clock-stage
   trials to the final layout, and its bus gates.
+- ``rl3_release.rst``: the release runs of release 1.1.
 
 Run V1 is the view check on the build that ST3 signed off, read in place; its
 figures and tolerance are in the Chip Integration Notes, section 9. Run V2 is
