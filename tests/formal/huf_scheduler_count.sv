@@ -73,6 +73,13 @@ module huf_scheduler_count
   logic [LANES-1:0]            status_slots;
   logic [31:0]                 count_blocks;
   logic [31:0]                 count_literals;
+  logic                        sched_active;
+
+  // The proof takes the core gate as open: core_clk is clk. Closing the
+  // gate is checked by the gating bench and the lockstep check, which run
+  // the design beside a copy whose gates are held open.
+  logic                        core_clk;
+  assign core_clk = clk;
 
   huf_scheduler u_scheduler (.*);
 
