@@ -155,6 +155,27 @@ gating-lockstep-selftest:
 .PHONY: gating-lockstep gating-lockstep-sim gating-lockstep-selftest
 
 # ============================================================================
+# Fan-out of the core gate's count of outstanding reads
+# ============================================================================
+
+# The count serves only the core gate's enable, so a change to it can move
+# power and no output. The RTL's fan-out from the count must end in the
+# enable's registers and the gate's enable pin.
+GATE_CONE_RTL  := rtl
+GATE_CONE_WORK := $(BUILD)/moguer_huf/checks/gate_cone
+
+gate-cone:
+	@mkdir -p $(GATE_CONE_WORK)
+	python3 scripts/gate_cone.py --rtl $(GATE_CONE_RTL) --work $(GATE_CONE_WORK) \
+	    --report $(GATE_CONE_WORK)/gate_cone.txt --source u_fetch.reads_out_q \
+	    --register core_en_q --register core_hold_q --pin u_core_gate.u_cell.ENA
+
+gate-cone-selftest:
+	bash tests/selftest/gate_cone.sh $(BUILD)
+
+.PHONY: gate-cone gate-cone-selftest
+
+# ============================================================================
 # Layout checks of the final views
 # ============================================================================
 
@@ -358,7 +379,7 @@ hold-census:
 OWN_CHECKS      := scan_shift:scan-shift xcheck:xcheck equiv:equiv vt_share:vt-share \
                    utilization:utilization release_final:release-check-final \
                    flat_timing:flat-timing idle_power:idle-power view_check:view-check \
-                   gating_lockstep:gating-lockstep
+                   gating_lockstep:gating-lockstep gate_cone:gate-cone
 OWN_CHECK_JOBS  := 4
 
 own-check-%:
