@@ -9,7 +9,7 @@ RELEASE_BARS    ?=
 RELEASE_TARGETS ?= handoff-huf_partition handoff-moguer_huf
 
 huf_partition_RELEASE_CHECKS := equiv release_check scan_shift utilization view_check vt_share xcheck_rtl xcheck_netlist
-moguer_huf_RELEASE_CHECKS    := $(huf_partition_RELEASE_CHECKS) flat_timing idle_power gating_lockstep
+moguer_huf_RELEASE_CHECKS    := $(huf_partition_RELEASE_CHECKS) flat_timing idle_power gating_lockstep gate_cone
 
 release_options = $(foreach level,$(LEVELS),--level $(level) \
                       $(foreach check,$($(level)_RELEASE_CHECKS),--check $(level):$(check)) \

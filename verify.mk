@@ -167,7 +167,7 @@ GATE_CONE_WORK := $(BUILD)/moguer_huf/checks/gate_cone
 gate-cone:
 	@mkdir -p $(GATE_CONE_WORK)
 	python3 scripts/gate_cone.py --rtl $(GATE_CONE_RTL) --work $(GATE_CONE_WORK) \
-	    --report $(GATE_CONE_WORK)/gate_cone.txt --source u_fetch.reads_out_q \
+	    --report $(GATE_CONE_WORK).txt --source u_fetch.reads_out_q \
 	    --register core_en_q --register core_hold_q --pin u_core_gate.u_cell.ENA
 
 gate-cone-selftest:

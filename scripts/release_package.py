@@ -28,6 +28,7 @@ RECORD_PERCENT = 2.0
 VERDICTS = {
     "equiv":           r"^equiv \S+: PASS$",
     "flat_timing":     r"^flat_timing: PASS$",
+    "gate_cone":       r"^gate_cone: PASS\b",
     "gating_lockstep": r"^gating_lockstep: PASS$",
     "idle_power":      r"^idle_power: PASS$",
     "release_check":   r"^release_check: PASS\b",

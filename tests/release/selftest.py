@@ -24,7 +24,8 @@ CHECKS = {
     "huf_partition": ["equiv", "release_check", "scan_shift", "utilization", "view_check", "vt_share",
                       "xcheck_rtl", "xcheck_netlist"],
 }
-CHECKS["moguer_huf"] = CHECKS["huf_partition"] + ["flat_timing", "idle_power", "gating_lockstep"]
+CHECKS["moguer_huf"] = CHECKS["huf_partition"] + ["flat_timing", "idle_power", "gating_lockstep",
+                                                    "gate_cone"]
 PASS_LINES = {
     "equiv": "equiv {level}: PASS",
     "release_check": "release_check: PASS, none refers to the withdrawn shape",
@@ -37,6 +38,7 @@ PASS_LINES = {
     "flat_timing": "flat_timing: PASS",
     "idle_power": "idle_power: PASS",
     "gating_lockstep": "gating_lockstep: PASS",
+    "gate_cone": "gate_cone: PASS, 3 registers and 1 pin reached, all listed",
 }
 WITHDRAWN = "fakeram_256x128"
 

@@ -29,10 +29,10 @@ bad_rtl busy moguer_huf.sv "    .status_busy    (status_busy)," "    .status_bus
 make --no-print-directory gate-cone GATE_CONE_RTL="$work/busy/rtl" GATE_CONE_WORK="$work/busy" \
     > "$work/busy.log" 2>&1
 status=$?
-if [ $status -ne 0 ] && grep -q '^port      s_axil_rdata .*NOT ALLOWED' "$work/busy/gate_cone.txt" \
-        && grep -q '^gate_cone: FAIL' "$work/busy/gate_cone.txt"; then
-    echo "pass: busy status seen, $(grep -m1 '^gate_cone: FAIL' "$work/busy/gate_cone.txt")"
+if [ $status -ne 0 ] && grep -q '^port      s_axil_rdata .*NOT ALLOWED' "$work/busy.txt" \
+        && grep -q '^gate_cone: FAIL' "$work/busy.txt"; then
+    echo "pass: busy status seen, $(grep -m1 '^gate_cone: FAIL' "$work/busy.txt")"
 else
-    echo "FAIL: exit $status, the read data port not named in $work/busy/gate_cone.txt"
+    echo "FAIL: exit $status, the read data port not named in $work/busy.txt"
     exit 1
 fi
