@@ -765,6 +765,9 @@ Gating lockstep        The top's RTL and a copy of it with every clock gate
                        but the output aligner's held open show the same
                        values at every port in every cycle after reset,
                        under the same stimulus
+Gate enable cone       The RTL's fan-out from the fetcher's count of
+                       outstanding reads ends in the core gate's enable
+                       registers and enable pin, and reaches no port
 Equivalence            The final netlist of each level equals its RTL with
                        ``scan_en`` low
 Flat timing            Top and partition netlists linked, each level's

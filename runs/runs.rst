@@ -101,6 +101,8 @@ IP4    7cee0c5     both             idle power      --        --           --   
 MT2    7cee0c5     moguer_huf       mutants         --        --           --         --        --     24 of 30 all, 19 of 20 control
 RL3    c903930     both             release         +32.8     0            +13.1      --        0      release 1.1: top FAIL on mutants and record, partition PASS
 RL4    1d7c5c4     both             release         +32.8     0            +13.1      --        0      release 1.1: top FAIL on mutants alone, partition PASS
+CI1    076b091     both             CI              --        --           --         --        --     pass in 25 min, top's mutants OPEN
+MT3    076b091     moguer_huf       mutants         --        --           --         --        --     patience 40: 24 of 30, 0 of 53 proofs decided
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -136,6 +138,8 @@ RL4    1d7c5c4     both             release         +32.8     0            +13.1
 - ``b11_power_recovery.rst``: the top's root gating from the clock-stage
   trials to the final layout, and its bus gates.
 - ``rl3_release.rst``: the release runs of release 1.1.
+- ``mt3_mutant_proofs.rst``: the top's mutant survivors, the proof step
+  at the top's size and the fan-out check of the core gate's count.
 
 Run V1 is the view check on the build that ST3 signed off, read in place; its
 figures and tolerance are in the Chip Integration Notes, section 9. Run V2 is
