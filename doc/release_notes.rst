@@ -134,8 +134,8 @@ testbench passes unchanged.
 
 Release 1.0's figures come from run RL2, and its power figures were
 measured again by release 1.1's method in run IP3. Release 1.1's come from
-release run RL3 (commit c903930), whose layouts RL4 rebuilt. They are
-compared in the following table.
+release run RL3 (commit c903930), whose layouts and figures RL4 and RL5
+repeated. They are compared in the following table.
 
 ===========================================  ==================  ==================
 Figure                                       Release 1.0         Release 1.1
@@ -168,14 +168,21 @@ The clock-network figures are the top's own, from ``make power-breakdown``
 
 Release 1.1 is not signed off at the top. The partition's sign-off run with
 the release bars ends in SIGNOFF PASS (29 checks), and every check of the
-top's run passes but the mutant bar: 24 of 30 caught against 26. Two
-survivors lie in the count of outstanding reads that holds the core gate
-open, which changes power and no port, and four in logic that this release
-did not change; the miss stands in ``signoff/pending``. RL3's top run also
-failed its comparison with the recorded figures, which still held release
-1.0's, and RL4 was made after the record was refreshed. The own checks pass,
-the gating lockstep check among them, and the package was assembled and
-checked; its check fails only on the top's sign-off verdict.
+top's run passes but the mutant bar: 24 of 30 caught against 26. Release
+1.0's draw held four survivors in logic that release 1.1 keeps unchanged,
+and release 1.1's holds the same four and two more, in the count of
+outstanding reads that holds the core gate open. Four of the six change no
+output, and the sign-off command would replace them once its proof showed
+that, but at the top its proof step gets 20 s of CPU whatever the patience
+setting and decided none of its 53 proofs (run MT3). The miss therefore
+stands in ``signoff/pending`` as a fault of the command, and the own check
+``make gate-cone`` stands in for the proof of the two survivors in the
+count. RL3's top run also failed its comparison with the recorded figures,
+which still held release 1.0's, and RL4 was made after the record was
+refreshed. RL5 was made after the gate-cone check joined the own checks.
+The own checks pass, the gating lockstep check and the gate-enable cone
+among them, and the package was assembled and checked; its check fails
+only on the top's sign-off verdict.
 
 5.3 Rebuilding either release
 -----------------------------
@@ -184,8 +191,9 @@ Each release is rebuilt from a clean checkout of its commit with ``make
 release``, which needs 40 GB free under ``build/`` since release 1.1 (it
 refuses to start with less; set ``RELEASE_FREE_GB`` to change it). Release
 1.0 is commit 489deca, and its script has no such check. Release 1.1's
-package was made from commit c903930 (RL3) and 1d7c5c4 (RL4), which differ
-only in the record of sign-off figures. The release script ends with
-``release: PASS`` only when both levels are signed off; otherwise it still
-builds, checks and packages both levels and ends with ``release: NOT SIGNED
-OFF`` and the level named.
+package was made from commit c903930 (RL3), 1d7c5c4 (RL4), which differs
+from it only in the record of sign-off figures, and 653fbd1 (RL5), which
+adds the gate-enable cone to the own checks and the package. The release
+script ends with ``release: PASS`` only when both levels are signed off.
+Otherwise it still builds, checks and packages both levels and ends with
+``release: NOT SIGNED OFF`` and the level named.

@@ -103,6 +103,7 @@ RL3    c903930     both             release         +32.8     0            +13.1
 RL4    1d7c5c4     both             release         +32.8     0            +13.1      --        0      release 1.1: top FAIL on mutants alone, partition PASS
 CI1    076b091     both             CI              --        --           --         --        --     pass in 25 min, top's mutants OPEN
 MT3    076b091     moguer_huf       mutants         --        --           --         --        --     patience 40: 24 of 30, 0 of 53 proofs decided
+RL5    653fbd1     both             release         +32.8     0            +13.1      --        0      release 1.1: top FAIL on mutants alone ('tool:'), partition PASS
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -137,7 +138,7 @@ MT3    076b091     moguer_huf       mutants         --        --           --   
   window and the random start of the activity runs.
 - ``b11_power_recovery.rst``: the top's root gating from the clock-stage
   trials to the final layout, and its bus gates.
-- ``rl3_release.rst``: the release runs of release 1.1.
+- ``rl3_release.rst``: the release runs RL3, RL4 and RL5 of release 1.1.
 - ``mt3_mutant_proofs.rst``: the top's mutant survivors, the proof step
   at the top's size and the fan-out check of the core gate's count.
 
