@@ -31,7 +31,15 @@ formal: $(addprefix formal-,$(FORMAL_PROOFS))
 formal-%:
 	sby -f -d $(BUILD)/formal/$* tests/formal/$*.sby
 
-.PHONY: formal
+# Proofs of half an hour or more run outside CI, with make signoff.
+LONG_PROOFS     := $(basename $(notdir $(wildcard tests/formal/long/*.sby)))
+
+formal-long: $(addprefix formal-long-,$(LONG_PROOFS))
+
+formal-long-%:
+	sby -f -d $(BUILD)/formal/long/$* tests/formal/long/$*.sby
+
+.PHONY: formal formal-long
 
 # ============================================================================
 # Function checks of the sign-off command
@@ -408,12 +416,13 @@ early-check:
 
 # Both levels from RTL to their hand-off views, the partition's run before
 # the top's, since the top takes the partition's power from that run, and
-# then the own checks.
+# then the own checks and the proofs too long for CI.
 signoff:
 	$(MAKE) handoff-huf_partition handoff-moguer_huf
 	signoff run signoff/huf_partition.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/moguer_huf.toml -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks
+	$(MAKE) formal-long
 
 .PHONY: signoff
 
