@@ -747,7 +747,10 @@ grant bound of the literal bus (section 3.3) shows at no port, so it is
 proved by model checking of the arbiter (``make formal``). The same target
 proves that, given the intake rules of the Interface Specification, the
 scheduler gives no lane a literal count above 4,096, so the lanes' clamp
-never acts on a section that intake accepts.
+never acts on a section that intake accepts. ``make formal-long`` proves
+that the FSE weight decoder never waits for a byte once its backward pass
+runs, given responses in request order, so loading its entry register in
+more states changes no output.
 
 Beyond the sign-off command, the project's own checks are run on the final
 netlists and layouts of both levels, as the following table lists.

@@ -21,7 +21,7 @@ No.   Mutation                                  Change                          
 ====  ========================================  ===============================  ==================================
 9     Literal-bus arbiter, bit 0 of the next    Order of grants on the bus, no   Grant-bound proof fails on it
       lane stuck at 1                           output                           (``make formal``, run M3)
-10    FSE entry register loaded in every state  None: no reachable ``F_RUN``     Reasoning of run M3
+10    FSE entry register loaded in every state  None: no reachable ``F_RUN``     Proof ``huf_weight_pass`` (run FP1)
                                                 cycle waits for a byte
 26    Zero fill below a stream's first byte,    Undefined literals of a stream   None at a port (run M3)
       bit 2 of the chunk index stuck at 1       in error
@@ -60,7 +60,7 @@ so no setting of the configuration lets it decide at the top's size. The
 item stays open in ``signoff/pending`` as a fault of the command
 ('tool:'). The own check ``gate_cone`` stands in for the proof of the two
 survivors in the count, the count-bound proof covers the clamp, and the
-FSE survivor rests on the reasoning of run M3. The bar stays open at a
+proof of section 4 covers the FSE survivor. The bar stays open at a
 release.
 
 3 Own check
@@ -74,7 +74,22 @@ commit 02b2e87 it passed with 3 registers and 1 pin reached, in 9 s. Its
 self-test routes the count into the busy status of the register file and
 sees the check fail on ``s_axil_rdata``.
 
-4 Continuous integration
+4 Proof of the FSE pass
+=======================
+
+Run FP1 proves by model checking that the FSE weight decoder never waits
+for a byte in ``F_RUN`` (``make formal-long``, ``tests/formal/long``). The
+harness drives the weight decoder as the rest of the top does: one core
+reset of at least two cycles, responses in request order and none unasked.
+Invariants on the lines stored and in flight, on the handover between the
+weight decoder and its FSE decoder and on the backward pass carry the
+induction. The entry register's load enable differs from a constant 1 only
+in ``F_RUN`` cycles without a byte, so survivor 10 changes no output. The
+proof passed in 28 min 9 s of one thread on commit 4edff5d, too long for
+CI, so it runs with ``make signoff``. Its self-test drops the assumption that no response comes
+unasked and sees the proof fail at step 5 in 9 s.
+
+5 Continuous integration
 ========================
 
 Run CI1 repeated CI's command (``.ci/run``) on a clean clone of commit

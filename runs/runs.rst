@@ -104,6 +104,8 @@ RL4    1d7c5c4     both             release         +32.8     0            +13.1
 CI1    076b091     both             CI              --        --           --         --        --     pass in 25 min, top's mutants OPEN
 MT3    076b091     moguer_huf       mutants         --        --           --         --        --     patience 40: 24 of 30, 0 of 53 proofs decided
 RL5    653fbd1     both             release         +32.8     0            +13.1      --        0      release 1.1: top FAIL on mutants alone ('tool:'), partition PASS
+CI2    bd5551c     both             CI              --        --           --         --        --     pass in 27 min, top's mutants OPEN ('tool:')
+FP1    4edff5d     moguer_huf       proof           --        --           --         --        --     FSE pass never waits: PASS in 28 min, self-test fails at step 5
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
