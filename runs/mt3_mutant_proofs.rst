@@ -89,6 +89,18 @@ proof passed in 28 min 9 s of one thread on commit 4edff5d, too long for
 CI, so it runs with ``make signoff``. Its self-test drops the assumption that no response comes
 unasked and sees the proof fail at step 5 in 9 s.
 
+The proof has these limits. Its run time varied from 10 to 28 minutes
+between versions of the harness. The kit's clock gate is replaced by a
+latch model of its own, which was not compared with the cell. The numbers
+of the decoders' states are written into the harness, since the frontend
+cannot name another module's enumeration, so a reordered state list needs
+the harness changed. A second bad input, the byte port stalled by a free
+input, failed on the property itself only with the search narrowed (one
+valid tree, offset 0) and with the gate modelled as always open, at step
+109 in 48 minutes, and that trace was not replayed with the gate model.
+The proof shows the property that makes survivor 10 harmless. No run
+compared the mutated design with the original.
+
 5 Continuous integration
 ========================
 
