@@ -135,7 +135,7 @@ and stands still while no block is in flight. Every clock gate is an
 integrated gate behind ``huf_clock_gate``, whose test enable is ``scan_en``,
 so that every gate is open during scan shift. A gate's enable comes from a
 register that is set in reset and clocked ahead of the gate, except at the
-boundary's bus gates below.
+boundary's bus gates and the output aligner's start term below.
 
 The core gate ``u_core_gate`` stands at the root of the top's tree and
 drives every register of the top but the free ones listed below. The unit
@@ -174,6 +174,24 @@ hold checks of the sign-off timing. Under load each bus carries a word
 in a small share of the cycles, and these 3,172 registers otherwise
 toggled their clock pins in every cycle. The command and request
 registers, about 100 a partition, keep their load enables.
+
+The output aligner's gate is the one unit gate whose enable has a second
+term since release 1.2. Its enable register alone rises one cycle after the
+aligner's busy terms, so in release 1.1 a block that waited for its slot with
+the gate closed started one edge later than with the gate held open (Design
+Review, finding 25). The aligner's start term (section 3.6), which is true in
+the cycle in which a waiting block's slot is done, now enters the gate's
+enable pin beside the register, so the gate lets through exactly the edge at
+which the block starts. The term is a function of the aligner's gated
+registers, which are stable while the gate is closed, and of the scheduler's
+slot state, which is registered on the core gate. The gate's latch holds the
+enable while the clock is high, so a change of the term after the edge does
+not reach the gated clock. Opening the gate at an edge changes nothing in a
+register whose next value equals its present one, so the added term can only
+remove a difference from the copy with the gate held open. In scan shift
+``scan_en`` opens the gate whatever the term. In reset the gate is already
+open through its register, and the term needs an entry that is ready, which a
+reset clears.
 
 The core enable register is set while ``rst_n``'s fan-out stage is low and
 for 12 cycles after it, which covers the partitions' own reset pipeline and
@@ -438,6 +456,69 @@ A held write therefore waits only for the aligner, which waits only for
 deadlock against the in-order output. The aligner reads each finished block in
 descriptor order and packs the four segments into dense 32-byte beats, because
 the SRAM has no byte mask.
+
+3.6 Output aligner
+------------------
+
+The output aligner reads the finished blocks in descriptor order from the
+literal buffers and packs their segments into beats. Its state is listed in
+the following table. Every register but the enable register and its hold count
+is clocked by the aligner's unit gate.
+
+=====================  ===========================================================
+Register               Content
+=====================  ===========================================================
+Entry                  One order-queue entry (slot, literal count, four streams,
+                       rejected), with a valid and a ready flag
+Block                  Busy flag, slot, current stream, next line of each stream,
+                       lines and bytes of the final line of each segment, error
+Stale                  One bit a slot, set at the start of the slot's block
+Tokens                 Four stages of valid, bytes, last and error, one a read
+Reserved               Lines requested and not yet popped from the line queue
+Line queue             Six lines with their tokens
+Packer                 Accumulator, its byte count, flush, beat registers
+Enable, hold count     Gate enable register and its count after reset (free clock)
+=====================  ===========================================================
+
+The entry is taken from the order queue when none is held and the gate's
+enable register is set, and it is ready one edge later, once the four segment
+sizes are split from the count. A ready entry of an accepted descriptor starts
+when no block is being read, the scheduler reports its slot done (every
+stream of the slot's block written, ``slot_done``) and the slot's stale bit is
+clear. At the start edge the block registers load, the entry is freed and the
+slot's stale bit is set, and one cycle later the start pulse lets the
+scheduler clear ``slot_done``. The stale bit clears once ``slot_done`` is low,
+so a slot cannot start twice on one report. A rejected descriptor's entry
+starts without waiting for a slot and sends one token of zero bytes.
+
+From the cycle after the start, the aligner requests one line a cycle of the
+block's slot, stream by stream, while fewer than six lines are reserved. The
+buffer returns each line three cycles after its request, and the line joins
+the queue with its token. The request of the block's final line clears the
+busy flag at its edge, and the finish pulse follows one cycle later. The
+packer joins each segment's bytes behind the previous segment's and sends a
+beat when 32 bytes are held or a block ends.
+
+A block can start in the cycle after the previous block's final request,
+while that request and its line are still in flight. The start edge writes
+only the entry, the block registers and the slot's stale bit, and no request
+is made at that edge, because the busy flag was clear in the cycle before it.
+The tokens, the reserved count, the line queue and the packer take the same
+edge as they would with the gate held open, so the final line of the previous
+block is neither lost nor read twice. The new block's first request follows
+one edge later and its line enters the queue behind the previous block's
+final line, so the order of beats holds.
+
+The gate's enable register is set in reset and for 4 cycles after it, and in
+the cycle after any of the following terms is true: an order entry offered
+while none is held; an entry held and not ready, rejected, or ready with its
+slot done; a block being read; a token in flight or a line reserved; a flush
+or a beat waiting; a start, finish or delivered-beat pulse; a stale bit whose
+slot is no longer done. While these are all false, no gated register can
+change unless a waiting block's slot becomes done, since the order queue's
+ready needs the enable register and ``lit_ready`` acts only on a waiting
+beat. The start term therefore opens the gate in that cycle (section 2.3), and
+the aligner behaves at its ports cycle for cycle as with its gate held open.
 
 4 Throughput
 ============
