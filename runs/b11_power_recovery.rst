@@ -108,8 +108,12 @@ outstanding reads, a term of the core gate's enable. They keep the gate
 open longer, which changes power and no port, and a sign-off bench may not
 look inside the design, so the lockstep check's quiet-gate assertion
 catches them instead (both planted in its self-test). The other four lie
-in logic that this release did not change and were drawn anew. The miss
-stands in ``signoff/pending``.
+in logic that this release did not change: the arbiter's next-lane bit, the
+FSE entry load enable, the zero fill below a stream's start and the lane
+count clamp. Release 1.0's draw (run RL2) held the same four survivors and
+caught 26 of 30, and they stand in this release's draw unchanged, so the
+two survivors in the count account for the miss. The miss stands in
+``signoff/pending``.
 
 4 Not checked
 =============

@@ -29,8 +29,8 @@ No.   Mutation                                  Change                          
       inverted                                  only                             check's quiet-gate assertion
 29    Lane count clamp, bit 11 of the constant  None: no count above 4,096       Proof ``huf_scheduler_count``
       inverted                                  reaches a lane
-31    Count of outstanding reads, ``!r_accept`` Core gate open longer, power     ``gate_cone`` and the lockstep
-      stuck at 1                                only                             check's quiet-gate assertion
+31    Count of outstanding reads,               Core gate open longer, power     ``gate_cone`` and the lockstep
+      ``!r_accept`` stuck at 1                  only                             check's quiet-gate assertion
 ====  ========================================  ===============================  ==================================
 
 Four of the six change no output. The sign-off command replaces such a
@@ -62,6 +62,52 @@ item stays open in ``signoff/pending`` as a fault of the command
 survivors in the count, the count-bound proof covers the clamp, and the
 proof of section 4 covers the FSE survivor. The bar stays open at a
 release.
+
+The top's count in RL3 to RL5 and in MT3, "24 of 30 caught (1 others
+proved equivalent, 1 set aside)", does not rest on the proof step. Once a
+mutant has passed every run of the bench, the command checks it again on a
+smaller model of about 35,800 registers with 98 s of CPU. The step writes
+``spreadN.log`` for mutant N, and ``spreadN_strict.log`` where the first
+one proves, and the reports give it no other name. The command's own
+description of the mutant check names a second analysis of survivors for
+the set-aside rule, which may not finish on a large design.
+
+Mutant 22 (``huf_lane.sv:518``) also decreases the count of literals left
+in lane 0 of partition 1 on the last line of a dump. Both of its logs
+printed "Property proved", and it counts as proved equivalent. Mutant 25
+(``huf_lane.sv:231``) enables table macro 1 of lane 1 in partition 2 on
+every lookup, not only on those whose index selects it, which gives reads
+that no output uses. Its first log printed "Property proved" and its strict
+log is empty, so it was set aside and not proved. The proof step printed
+nothing for either. Mutant 108 of the control draw was proved equivalent
+as mutant 22 was, and the step printed nothing for the six survivors or
+for survivor 91. The following lines are from RL5's mutant folder
+(``build/signoff/moguer_huf/mutants``). MT3's folder gives the same
+verdicts, with the same logs proved or empty. ::
+
+    mutants.csv
+        22,all,equivalent,,"rtl/huf_lane.sv:518: u_partition_1.g_lane[0].u_lane.dump_last stuck at 0 as the condition of 'state <= IDLE;', in the logic of u_partition_1.g_lane[0].u_lane.literals_left"
+        25,all,set aside,,"rtl/huf_lane.sv:231: 'index[2:1] == 2'(q)' stuck at 1 in 'lookup & (index[2:1] == 2'(q))', in the logic of u_partition_2.g_lane[1].u_lane.g_macro[1].macro_ce"
+    runs/22.log and runs/25.log, last run (test=reset_both)
+        BENCH PASS
+    proofs/proof22.log and proofs/proof25.log, 20 s of CPU each
+        (empty)
+    proofs/spread22.log
+        Property proved.  Time =     2.05 sec
+    proofs/spread22_strict.log
+        Property proved.  Time =     1.73 sec
+    proofs/spread25.log
+        Property proved.  Time =     0.47 sec
+    proofs/spread25_strict.log
+        (empty)
+    report.json, note of the mutant check
+        all: set aside by rule, without proof, and redrawn: 25. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+Release 1.0's run RL2 replaced mutants 12 and 22 as equivalent and set
+mutant 25 aside by the same step, and none of its 54 proofs printed a
+verdict either, so its 26 of 30 did not rest on the proof step. The builds
+of RL3 and RL4 were not kept, and their excerpts give the same count and
+survivors as RL5.
 
 3 Own check
 ===========

@@ -348,11 +348,14 @@ def assemble(args):
     # Manifest
     commit = git("rev-parse", "HEAD").strip()
     tree = "clean" if not git("status", "--porcelain").strip() else "with changes"
+
+    # The build is named relative to the checkout, and a link to it is not
+    # followed, so that the manifest holds no path of this machine.
     lines = [
         "moguer-huf release package",
         "",
         f"{'commit':16s}{commit} (working tree {tree})",
-        f"{'build':16s}{build.resolve()}",
+        f"{'build':16s}{os.path.relpath(os.path.abspath(build), HERE.parent)}",
         "",
         "Tools",
         "",
