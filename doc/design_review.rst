@@ -279,11 +279,12 @@ open.
        the slot of a waiting block is done, so the block starts one cycle
        later than with the gate open. Data and order are unchanged.
      - Minor
-     - None in this release, whose function stays that of release 1.0. The
-       lockstep check holds that gate as designed in both copies, and the
-       difference is listed as an open item.
-     - Lockstep check (first difference at cycle 2,198 before the aligner's
-       gate was held as designed)
+     - None in release 1.1, whose function stays that of release 1.0.
+       Release 1.2 puts the aligner's start term on the gate's enable pin
+       beside its register, by ECO on release 1.1's routed top (section 5).
+     - Lockstep check of the ECO, with the aligner's gate held open in the
+       reference copy too (three seeds); on release 1.1's RTL the same
+       check fails at cycle 2,261 of seed 1
 
 The boundary's bus gates were added after the first layouts of the change
 showed full-load power 0.2 mW above release 1.0's. A second reviewer, with
@@ -347,3 +348,73 @@ in the following table.
        registers, stable through the cycle, so each gate opens for its own
        partition's beats only. The plan now says so.
      - Lockstep check, run IP4 (read-data gates' activity)
+
+5 Aligner start term
+====================
+
+Release 1.2 fixes finding 25 by ECO on release 1.1's routed top (Design
+Specification, sections 2.3 and 3.6). The changed sections were reviewed
+before the patch was written, by a reviewer who had no part in the change
+and had only the requirements and those sections. The reviewer worked two
+blocks waiting, a slot done while ``lit_ready`` is low, each reset in and
+around the cycle in which the slot is done, scan shift and capture with the
+gate closed, a stream in error as the slot frees, and a block that starts
+behind the previous block's final read. Each of these behaved as with the
+gate held open. The findings and the changes that followed are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - A rejected entry's start sets the stale bit of the slot in its
+       entry and pulses the scheduler, so a later block whose slot is
+       already done never starts.
+     - Moderate
+     - None needed in the RTL: a rejected start sets no stale bit and
+       gives no start pulse, as in release 1.0. Section 3.6 now says so.
+     - ``reject`` and ``order`` (rejected descriptors between accepted
+       ones), lockstep check of the ECO (reject phase)
+   * - 33
+     - Sections 2.3 and 3.6 put the aligner's enable register on
+       different clocks.
+     - Minor
+     - Section 3.6 now puts it on the core gate, as section 2.3 and the
+       RTL do.
+     - Lockstep check of the ECO (the register clocked as built in both
+       copies)
+   * - 34
+     - The new path into the gate's enable pin has no budget. It starts at
+       leaf latency and ends at a gate that is reached earlier, so its
+       slack may be small.
+     - Minor
+     - Section 2.3 now states the path and that the clock-gate checks of
+       the sign-off timing hold it without an exception. The ECO builds
+       the term from a copy of its own logic beside its registers, apart
+       from the start term's other loads.
+     - Sign-off timing of the ECO's top (clock-gate setup and hold at the
+       aligner's gate)
+   * - 35
+     - The plan does not show that the core gate is open at the edge that
+       the start term lets through.
+     - Minor
+     - Section 2.3 now gives the argument: ``slot_done`` rises after a
+       scheduler term of the core enable, which holds the core gate open
+       in the cycle of the start.
+     - Lockstep check of the ECO (every gate held open in the reference
+       copy, so a start edge lost at the core gate shows at a port)
+   * - 36
+     - The source of the block's error flag at the start edge is not
+       stated, nor whether a stream error after ``slot_done`` still marks
+       the block.
+     - Minor
+     - Section 3.6 now names the scheduler's error bit of the slot and
+       states that every stream reports, with its error, before
+       ``slot_done`` rises.
+     - ``errors``, lockstep check of the ECO (error phases)

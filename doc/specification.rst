@@ -184,7 +184,10 @@ the cycle in which a waiting block's slot is done, now enters the gate's
 enable pin beside the register, so the gate lets through exactly the edge at
 which the block starts. The term is a function of the aligner's gated
 registers, which are stable while the gate is closed, and of the scheduler's
-slot state, which is registered on the core gate. The gate's latch holds the
+slot state, which is registered on the core gate. The core gate is open at
+that edge: ``slot_done`` rises at an edge that follows a scheduler term of the
+core enable in the cycle before it, so the core enable is set in the cycle of
+the start and for 4 cycles after it. The gate's latch holds the
 enable while the clock is high, so a change of the term after the edge does
 not reach the gated clock. Opening the gate at an edge changes nothing in a
 register whose next value equals its present one, so the added term can only
@@ -192,6 +195,15 @@ remove a difference from the copy with the gate held open. In scan shift
 ``scan_en`` opens the gate whatever the term. In reset the gate is already
 open through its register, and the term needs an entry that is ready, which a
 reset clears.
+
+The term's path is timed by the clock-gate setup and hold checks of the
+sign-off timing, without an exception. It starts at registers below the
+aligner's gate and at the scheduler's ``slot_done`` registers, at the leaf
+latency of the core tree, and ends at the aligner's gate, which is reached
+earlier by the insertion delay of the aligner's branch. The ECO builds the
+term from a copy of its own logic, apart from the start term that loads the
+block registers, placed beside those registers and joined to the gate by
+one wire. Section 7.4 gives the figures of the layout.
 
 The core enable register is set while ``rst_n``'s fan-out stage is low and
 for 12 cycles after it, which covers the partitions' own reset pipeline and
@@ -477,7 +489,8 @@ Tokens                 Four stages of valid, bytes, last and error, one a read
 Reserved               Lines requested and not yet popped from the line queue
 Line queue             Six lines with their tokens
 Packer                 Accumulator, its byte count, flush, beat registers
-Enable, hold count     Gate enable register and its count after reset (free clock)
+Enable, hold count     Gate enable register and its count after reset, clocked by
+                       the core gate ahead of the unit gate
 =====================  ===========================================================
 
 The entry is taken from the order queue when none is held and the gate's
@@ -489,7 +502,15 @@ clear. At the start edge the block registers load, the entry is freed and the
 slot's stale bit is set, and one cycle later the start pulse lets the
 scheduler clear ``slot_done``. The stale bit clears once ``slot_done`` is low,
 so a slot cannot start twice on one report. A rejected descriptor's entry
-starts without waiting for a slot and sends one token of zero bytes.
+starts without waiting for a slot and sends one token of zero bytes. Its
+start sets no stale bit and gives no start pulse, so a later block whose
+slot is already done is not held by it.
+
+The block's error flag is loaded at the start edge from the scheduler's
+error bit of the slot, which is gated by ``slot_done``. Every stream of the
+block has reported, with its error, at an earlier edge than the one that
+sets ``slot_done``, so no error of the block can arrive after its slot is
+done.
 
 From the cycle after the start, the aligner requests one line a cycle of the
 block's slot, stream by stream, while fewer than six lines are reserved. The
