@@ -51,11 +51,13 @@ def strip_comments(text):
 # copy, or a gate added later would be gated in both copies and hide its
 # faults. A gate of module M is named in the bench through some instance
 # of M, or directly below the reference copy for the top.
-# Gates kept as they stand in both copies, with the reason in the bench
-KEPT_GATES = {"huf_out_align.u_gate"}
+# Gates kept as they stand in both copies, with the reason in the bench.
+# --open-aligner holds the aligner's gate open in the reference copy too.
+ALIGNER_GATE = "huf_out_align.u_gate"
+ALIGNER_DEFINE = "+define+LOCKSTEP_OPEN_ALIGNER"
 
 
-def unforced_gates(sources, bench_text):
+def unforced_gates(sources, bench_text, kept_gates):
     gates = {}
     instances = {}
     for path in sources:
@@ -70,7 +72,7 @@ def unforced_gates(sources, bench_text):
     for module, names in sorted(gates.items()):
         parents = ["u_open"] if module == "moguer_huf" else sorted(instances.get(module, []))
         for gate in names:
-            if f"{module}.{gate}" in KEPT_GATES:
+            if f"{module}.{gate}" in kept_gates:
                 continue
             if not any(re.search(rf"\b{parent}(\.\w+\[\w+\])*\.{gate}\.en\b", bench_text) for parent in parents):
                 missing.append(f"{module}.{gate}")
@@ -88,13 +90,16 @@ def main():
     parser.add_argument("--bench", default=BENCH)
     parser.add_argument("--seed", default="1")
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--open-aligner", action="store_true")
+    parser.add_argument("--report-name", default="gating_lockstep")
     args = parser.parse_args()
+    kept_gates = set() if args.open_aligner else {ALIGNER_GATE}
 
     os.chdir(Path(__file__).resolve().parent.parent)
     model_dir = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")) / "verilog/stdcell"
     checks = Path(args.build) / "moguer_huf" / "checks"
-    work = checks / f"gating_lockstep_seed{args.seed}"
-    report = checks / f"gating_lockstep_seed{args.seed}.txt"
+    work = checks / f"{args.report_name}_seed{args.seed}"
+    report = checks / f"{args.report_name}_seed{args.seed}.txt"
     work.mkdir(parents=True, exist_ok=True)
 
     lines = [f"gating lockstep, seed {args.seed}"]
@@ -111,14 +116,19 @@ def main():
         bench = [need(path) for path in BENCH_PARTS + [args.bench]]
         lines.append(f"design: {len(sources)} RTL files from {args.rtl_dir}")
 
-        missing, count = unforced_gates(sources, Path(args.bench).read_text())
+        bench_text = Path(args.bench).read_text()
+        if args.open_aligner and ALIGNER_DEFINE.split("+")[-1] not in bench_text:
+            raise CannotRun(f"the bench has no switch {ALIGNER_DEFINE.split('+')[-1]} for the aligner's gate")
+        missing, count = unforced_gates(sources, bench_text, kept_gates)
         if missing:
             raise CannotRun("clock gates not held open in the reference copy: " + ", ".join(missing))
-        lines.append(f"gates: {count - len(KEPT_GATES)} of the {count} clock gate instances of the RTL are held open in the reference copy, "
-                     f"kept as they stand: {', '.join(sorted(KEPT_GATES))}")
+        kept = ", ".join(sorted(kept_gates)) or "none"
+        lines.append(f"gates: {count - len(kept_gates)} of the {count} clock gate instances of the RTL are held open in the reference copy, "
+                     f"kept as they stand: {kept}")
 
+        defines = [ALIGNER_DEFINE] if args.open_aligner else []
         file_list = work / "files.f"
-        file_list.write_text("\n".join([f"-f {need(SIM_OPTIONS)}"] + sources + models + bench) + "\n")
+        file_list.write_text("\n".join([f"-f {need(SIM_OPTIONS)}"] + defines + sources + models + bench) + "\n")
         lines.append(f"file list: {file_list}")
 
         # ---- run

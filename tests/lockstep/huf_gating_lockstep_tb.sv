@@ -237,7 +237,15 @@ module huf_gating_lockstep_tb;
   // Its enable rises only in the cycle after the slot of a waiting block is
   // done, so it starts that block one cycle later than an open gate would.
   // That is the aligner of release 1.0, kept here as it stands in both
-  // copies. The run script checks that each other gate is named here.
+  // copies. The run script checks that each other gate is named here, and
+  // holds the aligner's gate open too where the RTL starts a waiting block
+  // in the cycle that its slot is done.
+`ifdef LOCKSTEP_OPEN_ALIGNER
+  initial begin
+    force u_open.u_out_align.u_gate.en = 1'b1;
+  end
+`endif
+
   initial begin
     force u_open.u_core_gate.en                    = 1'b1;
     force u_open.u_weight_dec.u_gate.en            = 1'b1;
