@@ -50,6 +50,7 @@ bench-check:
 	    --out $(SIGNOFF_OUT)/moguer_huf.function
 	signoff run signoff/huf_partition.toml -j $(SIGNOFF_CORES) --only $(PARTITION_CHECKS) \
 	    --out $(SIGNOFF_OUT)/huf_partition.function
+	$(MAKE) --no-print-directory eco-bench-check
 
 # ============================================================================
 # Layout at full size
@@ -414,14 +415,15 @@ early-check:
 # Full sign-off, outside CI
 # ============================================================================
 
-# Both levels from RTL to their hand-off views, the partition's run before
-# the top's, since the top takes the partition's power from that run, and
-# then the own checks and the proofs too long for CI.
+# Both levels from RTL to their hand-off views and the ECO of the top, the
+# partition's run before the tops', since a top takes the partition's power
+# from that run, and then the own checks and the proofs too long for CI.
 signoff:
-	$(MAKE) handoff-huf_partition handoff-moguer_huf
+	$(MAKE) handoff-huf_partition handoff-moguer_huf handoff-$(ECO_NAME)
 	signoff run signoff/huf_partition.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/moguer_huf.toml -j $(SIGNOFF_CORES)
-	$(MAKE) own-checks
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) -k own-checks eco-own-checks
 	$(MAKE) formal-long
 
 .PHONY: signoff
@@ -435,6 +437,7 @@ signoff:
 # 4. The checks of the built layouts follow, and then the self-tests, which
 # spoil copies of the layouts and of the own checks' files.
 ci:
+	@$(MAKE) --no-print-directory macros
 	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout ci-model
 	@$(MAKE) --no-print-directory -j 2 --output-sync=target own-checks early-check
 	@$(MAKE) --no-print-directory selftest
