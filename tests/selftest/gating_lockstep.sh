@@ -118,5 +118,23 @@ else
     failed=$((failed + 1))
 fi
 
+# ============================================================================
+# Aligner's gate held open on the RTL of release 1.1
+# ============================================================================
+
+# The switch for the ECO's check must see the late start of finding 25 on
+# the RTL without the start term.
+python3 scripts/gating_lockstep.py --build "$work/late_start" --open-aligner \
+    > "$work/late_start.log" 2>&1
+status=$?
+if [ $status = 1 ] && [ -n "$(first_cycle "$work/late_start.log")" ] \
+    && grep -q '^gates: 11 of the 11 .*kept as they stand: none' "$work/late_start.log"; then
+    echo "pass: late aligner start seen, $(grep -m1 '^LOCKSTEP FAIL' "$work/late_start.log")"
+    passed=$((passed + 1))
+else
+    echo "FAIL: exit $status in $work/late_start.log, expected a port mismatch with every gate held open"
+    failed=$((failed + 1))
+fi
+
 echo "gating lockstep self-test: $passed passed, $failed failed"
 [ $failed = 0 ]
