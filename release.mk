@@ -6,12 +6,20 @@
 # at another build, so that a build that is read is never written.
 RELEASE_DIR     ?= build/release
 RELEASE_BARS    ?=
-RELEASE_TARGETS ?= handoff-huf_partition handoff-moguer_huf
+
+# Release 1.2 takes the partition of the base flow and the top of its ECO,
+# which starts from the base top, and signs off the ECO's configuration.
+RELEASE_TARGETS ?= handoff-huf_partition handoff-moguer_huf handoff-$(ECO_NAME)
+RELEASE_SIGNOFF ?= huf_partition moguer_huf_$(ECO_NAME)
+RELEASE_OWN_CHECKS ?= own-checks eco-own-checks
+RELEASE_SOURCES := moguer_huf:$(ECO_NAME)/moguer_huf
+RELEASE_RUNS    := moguer_huf:moguer_huf_$(ECO_NAME)
 
 huf_partition_RELEASE_CHECKS := equiv release_check scan_shift utilization view_check vt_share xcheck_rtl xcheck_netlist
 moguer_huf_RELEASE_CHECKS    := $(huf_partition_RELEASE_CHECKS) flat_timing idle_power gating_lockstep gate_cone
 
-release_options = $(foreach level,$(LEVELS),--level $(level) \
+release_options = $(addprefix --source ,$(RELEASE_SOURCES)) $(addprefix --run ,$(RELEASE_RUNS)) \
+                  $(foreach level,$(LEVELS),--level $(level) \
                       $(foreach check,$($(level)_RELEASE_CHECKS),--check $(level):$(check)) \
                       $(foreach cell,$($(level)_BLOCKS) $(call view_of,$(level),MACRO_NAMES),--cell $(level):$(cell)))
 
@@ -29,6 +37,7 @@ endef
 release:
 	$(if $(filter build,$(BUILD)),,$(error make release builds in build/, not in $(BUILD)))
 	RELEASE_DIR=$(RELEASE_DIR) RELEASE_TARGETS='$(RELEASE_TARGETS)' SIGNOFF_CORES=$(SIGNOFF_CORES) \
+	RELEASE_SIGNOFF='$(RELEASE_SIGNOFF)' RELEASE_OWN_CHECKS='$(RELEASE_OWN_CHECKS)' \
 	    scripts/release
 
 # ============================================================================

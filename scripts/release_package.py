@@ -45,11 +45,15 @@ VERDICTS = {
 # Package contents
 # ============================================================================
 
-# Package path and build path of every file taken from the build
-def copied_parts(level, checks):
-    final = f"{level}/final"
+# Package path and build path of every file taken from the build. A level
+# may be built in a folder of its own (an ECO) and signed off under another
+# configuration's name.
+def copied_parts(level, checks, source=None, run=None):
+    source = source or level
+    run = run or level
+    final = f"{source}/final"
     parts = [
-        (f"{level}/database/{level}.odb", f"{level}/6_final.odb"),
+        (f"{level}/database/{level}.odb", f"{source}/6_final.odb"),
         (f"{level}/layout/{level}.gds", f"{final}/{level}.gds"),
         (f"{level}/layout/{level}.def", f"{final}/{level}.def"),
         (f"{level}/abstract/{level}.lef", f"{final}/{level}.lef"),
@@ -58,9 +62,13 @@ def copied_parts(level, checks):
     ]
     parts += [(f"{level}/timing/{level}_{corner}.lib", f"{final}/{level}_{corner}.lib") for corner in CORNERS]
     parts += [(f"{level}/constraints/{level}.{mode}.sdc", f"{final}/{level}.{mode}.sdc") for mode in MODES]
-    parts.append((f"{level}/signoff/report.json", f"signoff/{level}/report.json"))
-    parts += [(f"{level}/checks/{check}.txt", f"{level}/checks/{check}.txt") for check in checks]
+    parts.append((f"{level}/signoff/report.json", f"signoff/{run}/report.json"))
+    parts += [(f"{level}/checks/{check}.txt", f"{source}/checks/{check}.txt") for check in checks]
     return parts
+
+
+def level_parts(args, level):
+    return copied_parts(level, args.checks.get(level, []), args.sources.get(level), args.runs.get(level))
 
 
 # Files written by the packaging itself
@@ -277,9 +285,10 @@ def assemble(args):
     problems = []
 
     # Every input first
-    parts = {level: copied_parts(level, args.checks.get(level, [])) for level in args.levels}
+    parts = {level: level_parts(args, level) for level in args.levels}
+    folders = {level: build / args.sources.get(level, level) for level in args.levels}
     inputs = [build / source for level in args.levels for _, source in parts[level]]
-    inputs += [build / level / "scan_chains.txt" for level in args.levels]
+    inputs += [folders[level] / "scan_chains.txt" for level in args.levels]
     for path in inputs:
         if not path.is_file():
             problems.append(f"{path} is missing")
@@ -298,16 +307,16 @@ def assemble(args):
         for target, source in parts[level]:
             (package / target).parent.mkdir(parents=True, exist_ok=True)
             shutil.copyfile(build / source, package / target)
-        print(f"release_package: {level}, {len(parts[level])} files from {build / level}")
+        print(f"release_package: {level}, {len(parts[level])} files from {folders[level]}")
 
     # Scan chains
     for level in args.levels:
         target = package / written_parts(level)[0]
         target.parent.mkdir(parents=True, exist_ok=True)
         try:
-            blocks = [(cell, build / cell / "scan_chains.txt")
+            blocks = [(cell, folders[cell] / "scan_chains.txt")
                       for cell in args.cells.get(level, []) if cell in args.levels]
-            target.write_text(scan_description(level, build / level / "scan_chains.txt",
+            target.write_text(scan_description(level, folders[level] / "scan_chains.txt",
                                                package / level / "constraints" / f"{level}.shift.sdc",
                                                package / level / "timing" / f"{level}_slow.lib",
                                                package / level / "netlist" / f"{level}.v", blocks))
@@ -444,7 +453,7 @@ def verify(args):
     # Parts
     expected = {}
     for level in args.levels:
-        for target, source in copied_parts(level, args.checks.get(level, [])):
+        for target, source in level_parts(args, level):
             expected[target] = source
         for target in written_parts(level):
             expected[target] = None
@@ -467,8 +476,9 @@ def verify(args):
             problems.append(f"{name}: unreadable ({error})")
             continue
         reports[level] = report
-        if report.get("name") != level:
-            problems.append(f"{name}: the run is of {report.get('name')}, not {level}")
+        run = args.runs.get(level, level)
+        if report.get("name") != run:
+            problems.append(f"{name}: the run is of {report.get('name')}, not {run}")
         if report.get("verdict") != "PASS":
             problems.append(f"{name}: sign-off verdict {report.get('verdict')}, not PASS")
         if report.get("not_run"):
@@ -535,15 +545,16 @@ def verify(args):
         if record is None:
             break
         try:
-            percent = record_percent(pathlib.Path(args.configs) / f"{level}.toml")
+            run = args.runs.get(level, level)
+            percent = record_percent(pathlib.Path(args.configs) / f"{run}.toml")
         except (OSError, tomllib.TOMLDecodeError) as error:
             problems.append(f"record tolerance of {level}: {error}")
             continue
-        misses = figure_misses(level, report.get("figures", {}), record, percent)
+        misses = figure_misses(run, report.get("figures", {}), record, percent)
         problems += [f"{level}/signoff/report.json: {miss}" for miss in misses]
-        count = sum(1 for row in record if row["name"] == level)
-        print(f"release_verify: {level} {count - len(misses)} of {count} figures within {percent:g}% "
-              f"of {args.record}")
+        count = sum(1 for row in record if row["name"] == run)
+        print(f"release_verify: {level} ({run}) {count - len(misses)} of {count} figures within "
+              f"{percent:g}% of {args.record}")
     for level in args.levels:
         if level not in reports:
             problems.append(f"{level}/signoff/report.json: no report, so no figure was compared")
@@ -583,6 +594,10 @@ def main():
                              help="an own check whose report the level's package holds")
         command.add_argument("--cell", action="append", default=[], metavar="LEVEL:CELL",
                              help="a block or macro that the level's GDS must place")
+        command.add_argument("--source", action="append", default=[], metavar="LEVEL:FOLDER",
+                             help="the level's folder in the build, if not its name")
+        command.add_argument("--run", action="append", default=[], metavar="LEVEL:NAME",
+                             help="the level's sign-off run and configuration, if not its name")
     commands.choices["assemble"].add_argument("--build", required=True)
     commands.choices["assemble"].add_argument("--out", required=True)
     commands.choices["assemble"].add_argument("--versions", required=True, metavar="COMMAND",
@@ -596,6 +611,8 @@ def main():
     args = parser.parse_args()
     args.checks = pairs(args.check)
     args.cells = pairs(args.cell)
+    args.sources = {level: items[-1] for level, items in pairs(args.source).items()}
+    args.runs = {level: items[-1] for level, items in pairs(args.run).items()}
 
     os.environ.setdefault("PYTHON_EXE", sys.executable)
     try:
