@@ -846,7 +846,9 @@ fetcher. No edge may reach any macro once the design has had no block in
 flight, no descriptor offered and no read outstanding for 32 cycles. Every
 lane that a block uses must be clocked before the block's last beat. The
 grant bound of the literal bus (section 3.3) shows at no port, so it is
-proved by model checking of the arbiter (``make formal``). The same target
+proved by model checking of the arbiter (``make formal``), with the rule
+that at most one lane is granted in a cycle and that it is the lane named
+on the bus. The same target
 proves that, given the intake rules of the Interface Specification, the
 scheduler gives no lane a literal count above 4,096, so the lanes' clamp
 never acts on a section that intake accepts. ``make formal-long`` proves

@@ -62,4 +62,14 @@ module huf_round_robin_bound
     end
   end
 
+  // One lane a cycle owns the bus, and it is the lane that is named. A
+  // second grant in the same cycle would let its lane drop a line that
+  // never went out.
+  always @(*) begin
+    if (started && rst_n) begin
+      assert ((grant & (grant - 1'b1)) == '0);
+      assert (grant == (granted ? (LANES'(1) << grant_lane) : '0));
+    end
+  end
+
 endmodule
