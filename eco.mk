@@ -129,8 +129,13 @@ handoff-$(ECO_NAME): $(ECO_DIR)/final/moguer_huf.gds $(ECO_DIR)/final/moguer_huf
 	@cp -f constraints/moguer_huf.func.sdc constraints/moguer_huf.shift.sdc $(ECO_DIR)/final/
 	@ls $(addprefix $(ECO_DIR)/final/moguer_huf,.gds .lef _slow.lib _typical.lib _fast.lib .v .spef .func.sdc .shift.sdc)
 
+# The base rule would rebuild the base flow's stages in the ECO's folder,
+# so the picture is drawn here from the ECO's database alone.
 picture-$(ECO_NAME): $(ECO_DIR)/6_final.odb
-	$(MAKE) --no-print-directory picture-moguer_huf BUILD=$(ECO_ROOT)
+	@echo "picture: $(ECO_DIR)/moguer_huf.png"
+	@FLOW_LEVEL=moguer_huf FLOW_BUILD=$(ECO_DIR) BLOCK_LEFS="$(call block_lefs,moguer_huf)" \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
+	    > $(ECO_DIR)/logs/picture.log 2>&1
 
 # ============================================================================
 # Own checks of the changed top

@@ -40,3 +40,24 @@ moguer_huf,setup_slack_ns,0.032756
 moguer_huf,synth_cells,73381
 moguer_huf,timed_endpoints,99656
 moguer_huf,wire_length_um,1.6505e+06
+moguer_huf_eco1,bench_cycles,48215
+moguer_huf_eco1,bench_idle_end_ns,48036
+moguer_huf_eco1,bench_idle_start_ns,46037
+moguer_huf_eco1,bench_lanes,4
+moguer_huf_eco1,bench_literals_per_kcycle,9582
+moguer_huf_eco1,bench_load_end_ns,45999
+moguer_huf_eco1,bench_load_start_ns,98
+moguer_huf_eco1,bench_tiny_literals_per_kcycle,1116
+moguer_huf_eco1,cell_area_um2,16764.4
+moguer_huf_eco1,core_area_um2,192247
+moguer_huf_eco1,die_area_um2,196087
+moguer_huf_eco1,excepted_endpoints,0
+moguer_huf_eco1,exceptions,2
+moguer_huf_eco1,hold_slack_ns,0.012737
+moguer_huf_eco1,literals_per_kcycle_per_lane,2395.5
+moguer_huf_eco1,period_ns,0.952
+moguer_huf_eco1,power_mw,485.317
+moguer_huf_eco1,setup_slack_ns,0.034807
+moguer_huf_eco1,synth_cells,73365
+moguer_huf_eco1,timed_endpoints,99656
+moguer_huf_eco1,wire_length_um,1.65062e+06
