@@ -197,3 +197,77 @@ adds the gate-enable cone to the own checks and the package. The release
 script ends with ``release: PASS`` only when both levels are signed off.
 Otherwise it still builds, checks and packages both levels and ends with
 ``release: NOT SIGNED OFF`` and the level named.
+
+6 Release 1.2
+=============
+
+Release 1.2 is a functional fix made by ECO on release 1.1's routed top.
+The output aligner's gate now lets through the edge at which a block that
+waited for its slot starts, so that block starts in the cycle in which its
+slot is done, as it would with the gate held open (Design Review, finding
+25, and its section 5 for the review of the change; Design Specification,
+sections 2.3 and 3.6). Data and order are unchanged, and the locked
+testbench passes unchanged on the patched RTL and on the ECO's netlists.
+
+``rtl/`` is still release 1.1's. The change is the patch
+``eco/aligner_start.patch``, which the build applies to a copy of the RTL.
+The copy is synthesized again, and the fan-in cone of the aligner gate's
+enable pin is copied from the new netlist into release 1.1's routed top
+(layout B11): 16 cells are added and placed in fill sites beside the
+aligner's registers, a buffer and an inverter that served only the old
+enable net are removed, no other cell moves, and 39 nets are routed again.
+The partition is release 1.0's, unchanged. Layout B11 has no spare cells,
+so the change uses every layer (run record E1).
+
+6.1 Figures before and after
+----------------------------
+
+Release 1.1's figures come from release run RL5 and the ECO's from run E1,
+and they are compared in the following table.
+
+===========================================  ==================  ==================
+Figure                                       Release 1.1         Release 1.2
+===========================================  ==================  ==================
+Literals per 1,000 cycles, workload          9,569               9,582
+Literals per 1,000 cycles, tiny case         1,107               1,116
+Setup WNS, top, slow                         +32.8 ps            +34.8 ps
+Hold WNS, top, fast                          +13.1 ps            +12.7 ps
+Aligner gate's enable, setup / hold          +262.6 / +280.2 ps  +91.4 / +246.6 ps
+Flat timing, setup / hold                    +21.2 / +10.4 ps    +21.2 / +10.4 ps
+Sign-off workload power, top                 485.31 mW           485.32 mW
+Idle standard-cell power, share of load      1.27%               1.26%
+Idle / full-load standard-cell power         1.320 / 103.983 mW  1.320 / 104.534 mW
+Hold buffers, top                            13,288              13,288
+Instances as placed, top                     109,835             109,849
+Equivalence points, top                      5,030               5,030
+Mutants, top, all / control                  24 of 30 / 19 of 20 24 of 30 / 18 of 20
+Gating lockstep, gates held open             10 of 11            11 of 11
+===========================================  ==================  ==================
+
+6.2 Status
+----------
+
+Release 1.2 is not signed off at the top, for the reason that release 1.1
+is not: the ECO's draw holds the same six mutant survivors as release
+1.1's, none of them in the patched logic, and the sign-off command's proof
+step cannot decide them at the top's size. The row stands in
+``signoff/pending`` as a fault of the command ('tool:'). Every other check
+of the ECO's sign-off configuration passes, its frozen table among them
+(ports, pins, pin order, outline, placement and clock tree held), as do the
+own checks on the ECO's build. The control draw lost mutant 96 of the
+literal-bus arbiter to the changed timing of the workload. It is shown by
+the arbiter's proof, which now holds one grant a cycle (run G1).
+
+6.3 Rebuilding each release
+---------------------------
+
+Release 1.2 is rebuilt from a clean checkout of its commit with ``make
+release``. It builds both levels of release 1.1 from RTL, prints the
+checksums of their GDS files, makes the ECO (``make handoff-eco1``), runs
+the sign-off command with ``--release`` on the partition and on the ECO's
+configuration (``signoff/moguer_huf_eco1.toml``), runs the own checks of
+the base levels and of the ECO (``make own-checks eco-own-checks``), and
+packages the partition with the ECO's top. Releases 1.0 and 1.1 are rebuilt
+from their own commits as section 5.3 says: release 1.1's top is the base
+of release 1.2, and the GDS that release 1.2's run rebuilds from it must
+equal release 1.1's byte for byte.

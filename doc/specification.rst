@@ -806,7 +806,11 @@ the core gate's clock pin is reached 89.5 ps after the port, the top's
 ``clk`` registers 552.6 to 622.3 ps after it (mean 597.8 ps), and the
 enable register stands 0.7 um from its gate. The bus gates of section 2.3
 are placed by the tree builder near their registers, and their clock pins
-are reached 437.5 to 497.1 ps after the port. The arrival table below is
+are reached 437.5 to 497.1 ps after the port. In release 1.2's layout (run
+E1) the output aligner's gate is reached 282.0 ps after the port at the slow
+corner, and the path of its start term, launched by the aligner's registers
+at about 593 ps, keeps 91.4 ps of setup slack at the slow corner and 246.6
+ps of hold slack at the fast corner in the sign-off timing. The arrival table below is
 that of release 1.0.
 
 The north band's leaves are moved into the band after the tree is built.
@@ -871,7 +875,8 @@ Reset check            No control output of either level is unknown in any
 Gating lockstep        The top's RTL and a copy of it with every clock gate
                        but the output aligner's held open show the same
                        values at every port in every cycle after reset,
-                       under the same stimulus
+                       under the same stimulus. On release 1.2's patched
+                       RTL the aligner's gate is held open too
 Gate enable cone       The RTL's fan-out from the fetcher's count of
                        outstanding reads ends in the core gate's enable
                        registers and enable pin, and reaches no port
@@ -896,3 +901,9 @@ assertions of ``huf_fifo``, which fired at time zero of the gate-level
 simulation from a random start, before the reset pipeline had acted. Any
 later RTL change needs a reason from a report, a review finding or a failing
 test, recorded with the change.
+
+Release 1.1's RTL (commit 653fbd1) is frozen with its layout. Release 1.2
+changes it only by the patch ``eco/aligner_start.patch`` (finding 25 of the
+Design Review), which the build applies to a copy, and its top is made by
+ECO on release 1.1's routed database. The own checks of the table above
+run on both, with the patched copy where a check reads RTL.

@@ -106,6 +106,10 @@ MT3    076b091     moguer_huf       mutants         --        --           --   
 RL5    653fbd1     both             release         +32.8     0            +13.1      --        0      release 1.1: top FAIL on mutants alone ('tool:'), partition PASS
 CI2    bd5551c     both             CI              --        --           --         --        --     pass in 27 min, top's mutants OPEN ('tool:')
 FP1    4edff5d     moguer_huf       proof           --        --           --         --        --     FSE pass never waits: PASS in 28 min, self-test fails at step 5
+LS2    2066afa     moguer_huf       lockstep        --        --           --         --        --     patched RTL, all 11 gates open: 3 seeds pass; release 1.1 fails
+E1     aaaa327     moguer_huf_eco1  ECO, sign-off   +34.8     0            +12.7      --        0      16 cells added, 2 swept; FAIL: mutants ('tool:'), frozen list, record
+E1F    190ba4d     moguer_huf_eco1  frozen          --        --           --         --        --     PASS: 16 added, 2 removed, 0 moved, 39 nets rerouted
+G1     14d69ac     moguer_huf       proof           --        --           --         --        --     one grant a cycle: PASS; self-test fails on mutant 96's change
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -143,6 +147,8 @@ FP1    4edff5d     moguer_huf       proof           --        --           --   
 - ``rl3_release.rst``: the release runs RL3, RL4 and RL5 of release 1.1.
 - ``mt3_mutant_proofs.rst``: the top's mutant survivors, the proof step
   at the top's size and the fan-out check of the core gate's count.
+- ``e1_aligner_eco.rst``: release 1.2's ECO of the aligner's start term on
+  layout B11, its sign-off and own checks (runs LS2, E1, E1F and G1).
 
 Run V1 is the view check on the build that ST3 signed off, read in place; its
 figures and tolerance are in the Chip Integration Notes, section 9. Run V2 is
