@@ -137,28 +137,28 @@ measured again by release 1.1's method in run IP3. Release 1.1's come from
 release run RL3 (commit c903930), whose layouts and figures RL4 and RL5
 repeated. They are compared in the following table.
 
-===========================================  ==================  ==================
-Figure                                       Release 1.0         Release 1.1
-===========================================  ==================  ==================
-Idle standard-cell power, share of load      14.52% (IP3)        1.27%
-Idle standard-cell power                     15.788 mW (IP3)     1.320 mW
-Full-load standard-cell power                108.769 mW (IP3)    103.983 mW
-Top's clock network, load / idle             9.245 / 5.124 mW    7.751 / 0.554 mW
-Sign-off workload power, top                 490.1 mW            485.3 mW
-Literals per 1,000 cycles, workload          9,569               9,569
-Setup WNS, top, slow                         +19.6 ps            +32.8 ps
-Hold WNS, top, fast                          +18.4 ps            +13.1 ps
-Flat timing, setup / hold                    +13.8 / +10.4 ps    +21.2 / +10.4 ps
-Hold buffers, top                            11,312              13,288
-Instances as placed, top                     116,193             109,835
-SLVT share, top's own / whole design         4.0% / 3.0%         5.2% / 3.4%
-Static drop, top, worst rail                 1.769%              1.768%
-Port-register skew, top                      42.8 ps             31.6 ps
-Equivalence points, top                      4,991               5,030
-Scan, top                                    54 chains, 63,286   54 chains, 63,299
-Coverage, top, lines / branches              99.2% / 98.1%       99.2% / 98.1%
-Mutants, top, all / control                  26 of 30 / 19 of 20 24 of 30 / 19 of 20
-===========================================  ==================  ==================
+===========================================  ====================  ====================
+Figure                                       Release 1.0           Release 1.1
+===========================================  ====================  ====================
+Idle standard-cell power, share of load      14.52% (IP3)          1.27%
+Idle standard-cell power                     15.788 mW (IP3)       1.320 mW
+Full-load standard-cell power                108.769 mW (IP3)      103.983 mW
+Top's clock network, load / idle             9.245 / 5.124 mW      7.751 / 0.554 mW
+Sign-off workload power, top                 490.1 mW              485.3 mW
+Literals per 1,000 cycles, workload          9,569                 9,569
+Setup WNS, top, slow                         +19.6 ps              +32.8 ps
+Hold WNS, top, fast                          +18.4 ps              +13.1 ps
+Flat timing, setup / hold                    +13.8 / +10.4 ps      +21.2 / +10.4 ps
+Hold buffers, top                            11,312                13,288
+Instances as placed, top                     116,193               109,835
+SLVT share, top's own / whole design         4.0% / 3.0%           5.2% / 3.4%
+Static drop, top, worst rail                 1.769%                1.768%
+Port-register skew, top                      42.8 ps               31.6 ps
+Equivalence points, top                      4,991                 5,030
+Scan, top                                    54 chains, 63,286     54 chains, 63,299
+Coverage, top, lines / branches              99.2% / 98.1%         99.2% / 98.1%
+Mutants, top, all / control                  26 of 30 / 19 of 20   24 of 30 / 19 of 20
+===========================================  ====================  ====================
 
 The clock-network figures are the top's own, from ``make power-breakdown``
 (runs PB1 and IP4), without the registers' clock pins.
@@ -225,24 +225,24 @@ so the change uses every layer (run record E1).
 Release 1.1's figures come from release run RL5 and the ECO's from run E1,
 and they are compared in the following table.
 
-===========================================  ==================  ==================
-Figure                                       Release 1.1         Release 1.2
-===========================================  ==================  ==================
-Literals per 1,000 cycles, workload          9,569               9,582
-Literals per 1,000 cycles, tiny case         1,107               1,116
-Setup WNS, top, slow                         +32.8 ps            +34.8 ps
-Hold WNS, top, fast                          +13.1 ps            +12.7 ps
-Aligner gate's enable, setup / hold          +262.6 / +280.2 ps  +91.4 / +246.6 ps
-Flat timing, setup / hold                    +21.2 / +10.4 ps    +21.2 / +10.4 ps
-Sign-off workload power, top                 485.31 mW           485.32 mW
-Idle standard-cell power, share of load      1.27%               1.26%
-Idle / full-load standard-cell power         1.320 / 103.983 mW  1.320 / 104.534 mW
-Hold buffers, top                            13,288              13,288
-Instances as placed, top                     109,835             109,849
-Equivalence points, top                      5,030               5,030
-Mutants, top, all / control                  24 of 30 / 19 of 20 24 of 30 / 18 of 20
-Gating lockstep, gates held open             10 of 11            11 of 11
-===========================================  ==================  ==================
+===========================================  ====================  ====================
+Figure                                       Release 1.1           Release 1.2
+===========================================  ====================  ====================
+Literals per 1,000 cycles, workload          9,569                 9,582
+Literals per 1,000 cycles, tiny case         1,107                 1,116
+Setup WNS, top, slow                         +32.8 ps              +34.8 ps
+Hold WNS, top, fast                          +13.1 ps              +12.7 ps
+Aligner gate's enable, setup / hold          +262.6 / +280.2 ps    +91.4 / +246.6 ps
+Flat timing, setup / hold                    +21.2 / +10.4 ps      +21.2 / +10.4 ps
+Sign-off workload power, top                 485.31 mW             485.32 mW
+Idle standard-cell power, share of load      1.27%                 1.26%
+Idle / full-load standard-cell power         1.320 / 103.983 mW    1.320 / 104.534 mW
+Hold buffers, top                            13,288                13,288
+Instances as placed, top                     109,835               109,849
+Equivalence points, top                      5,030                 5,030
+Mutants, top, all / control                  24 of 30 / 19 of 20   24 of 30 / 18 of 20
+Gating lockstep, gates held open             10 of 11              11 of 11
+===========================================  ====================  ====================
 
 6.2 Status
 ----------

@@ -776,15 +776,15 @@ extracted layout, which reads the top's tree about 45 ps earlier than the
 placement estimate at the slow corner. The arrivals of the final layout are
 given in the following table (run B7, extracted, mean of early and late).
 
-=================================  ===========  ===========
-Group                              Slow (ps)    Fast (ps)
-=================================  ===========  ===========
-``clk`` registers of the top       547          329
-Partition clock pins               208          142
-Partitions' registers (pin + view) 552          341
-``reg_clk`` registers              554          322
-North band registers               564          342
-=================================  ===========  ===========
+==================================  ===========  ===========
+Group                               Slow (ps)    Fast (ps)
+==================================  ===========  ===========
+``clk`` registers of the top        547          329
+Partition clock pins                208          142
+Partitions' registers (pin + view)  552          341
+``reg_clk`` registers               554          322
+North band registers                564          342
+==================================  ===========  ===========
 
 The north band is a fence for the read data and address registers, which
 keeps the tree's buffers out of it. A leaf buffer whose registers all stand
