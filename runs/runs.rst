@@ -110,6 +110,7 @@ LS2    2066afa     moguer_huf       lockstep        --        --           --   
 E1     aaaa327     moguer_huf_eco1  ECO, sign-off   +34.8     0            +12.7      --        0      16 cells added, 2 swept; FAIL: mutants ('tool:'), frozen list, record
 E1F    190ba4d     moguer_huf_eco1  frozen          --        --           --         --        --     PASS: 16 added, 2 removed, 0 moved, 39 nets rerouted
 G1     14d69ac     moguer_huf       proof           --        --           --         --        --     one grant a cycle: PASS; self-test fails on mutant 96's change
+CI4    78a532c     both             CI              --        --           --         --        --     pass in 25 min, ECO bench added, 13 self-tests, top's mutants OPEN
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
