@@ -47,6 +47,18 @@ caught against 26) and on the comparison with the recorded figures, which
 were still those of release 1.0. Run RL4 (commit 1d7c5c4), made after the
 record was refreshed, rebuilt the same GDS and failed on the mutant bar
 alone, so release 1.1 is not signed off at the top.
+
+Release 1.2 changes the top of release 1.1 by ECO: the output aligner's
+gate now lets through the edge at which a waiting block starts, so a block
+can leave its first beat one cycle earlier than in release 1.1, as it would
+with the gate held open. The ports, pins, outline, pin order, placement and
+clock tree are those of release 1.1 (the ECO's frozen check), 16 cells are
+added beside the aligner, and 39 nets are routed again. The figures below
+stand for release 1.2 too. Its sign-off figures that moved (run E1) are
+setup +34.8 ps and hold +12.7 ps at the top, 9,582 literals per 1,000
+cycles and 485.32 mW on the workload, and they are listed with the others
+in the Release Notes, section 6.1.
+
 Sign-off figures are those of the runs' sign-off reports, and the figures
 that the sign-off runs do not record were measured on each build by the
 view check (section 9), which ``make view-check`` runs and the release
