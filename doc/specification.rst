@@ -583,8 +583,10 @@ first descriptor accepted to the last literal beat, and the target is at least
 idle window of at least 2,000 cycles with the clocks running and no block in
 flight, over which idle power is measured.
 
-The runs of the testbench give the figures in the following table, and the
-testbench fails a run below its floor. The floors lie a few percent under
+The runs of the testbench in the sign-off of release 1.2 (run E1) give the
+figures in the following table, and the testbench fails a run below its
+floor. Release 1.1 gave 9,569 and 1,107 (run RL5), since a block that
+waited for its slot with the aligner's gate closed started a cycle later. The floors lie a few percent under
 the measured figures, so that the loss of one overlap of section 4.1 (a
 table built only after the previous block has drained, or a builder slower
 than 256 cycles) shows. The tiny case holds 64 single-stream sections of 200
@@ -594,8 +596,8 @@ block set its pace.
 ====================  ===========================  ========  =====
 Run                   Figure                       Measured  Floor
 ====================  ===========================  ========  =====
-Sustained workload    Literals per 1,000 cycles    9,658     9,400
-Tiny case             Literals per 1,000 cycles    1,113     1,050
+Sustained workload    Literals per 1,000 cycles    9,582     9,400
+Tiny case             Literals per 1,000 cycles    1,116     1,050
 Tiny case             Builder bound                2,338
 ====================  ===========================  ========  =====
 
