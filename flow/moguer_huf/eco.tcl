@@ -23,6 +23,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set start_cells [llength [$block getInsts]]
 
+# hold buffers of the repair steps, named holdN
+proc hold_buffers {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^hold\d+$} [$inst getName]]} { incr count }
+    }
+    return $count
+}
+set start_hold [hold_buffers]
+
 # ============================================================================
 # Patch helpers
 # ============================================================================
@@ -214,6 +224,7 @@ set channel [open $reports/6_eco_change.txt w]
 puts $channel "base database     $base_db"
 puts $channel "cells at start    $start_cells"
 puts $channel "cells at end      [llength [$block getInsts]]"
+puts $channel "hold buffers      $start_hold at start, [hold_buffers] at end"
 puts $channel "cells added       [llength $eco_new_insts]"
 foreach inst $eco_new_insts {
     set location [$inst getLocation]
