@@ -156,3 +156,33 @@ levels routed, the function checks OPEN at the top on this item alone, the
 own checks passing and 10 self-tests each seeing its failure. The previous
 CI run had failed in 842 s on the scheduler's count proof, whose harness
 lacked the core clock added in release 1.1.
+
+6 Run MT4: the check repeated on a new machine
+==============================================
+
+Run MT4 repeated the mutant check of both top configurations on commit
+08be049, on a newly installed machine with the same sign-off command
+(version 1.6d), to see whether its proof step now decides the survivors:
+``signoff run signoff/moguer_huf.toml --only mutants -j 4`` and
+``signoff run signoff/moguer_huf_eco1.toml --only mutants -j 8``, each with
+its own output folder and the configurations' own patience. The results
+are given in the following table.
+
+===============================  ======================  ======================
+Figure                           Base top                ECO top
+===============================  ======================  ======================
+Run time                         948 s, four threads     688 s, eight threads
+All draw                         24 of 30                24 of 30
+Control draw                     19 of 20                18 of 20
+Survivors, all draw              9, 10, 26, 28, 29, 31   9, 10, 26, 28, 29, 31
+Survivors, control draw          91                      91, 96
+Proof runs, verdict printed      0 of 53                 0 of 53
+Replaced by the second step      22 proved, 25 set       22 proved, 25 set
+                                 aside, 108 proved       aside, 108 proved
+===============================  ======================  ======================
+
+The verdicts and survivors equal those of MT3 (base) and E1 (ECO). Every
+proof log but the model's is empty in both folders. The second step's logs
+of the survivors are empty at the base; at the ECO each holds the progress
+lines of a property search that stops after 33 to 48 s with no verdict.
+The 'tool:' rows of both configurations therefore stand as written.

@@ -111,6 +111,9 @@ E1     aaaa327     moguer_huf_eco1  ECO, sign-off   +34.8     0            +12.7
 E1F    190ba4d     moguer_huf_eco1  frozen          --        --           --         --        --     PASS: 16 added, 2 removed, 0 moved, 39 nets rerouted
 G1     14d69ac     moguer_huf       proof           --        --           --         --        --     one grant a cycle: PASS; self-test fails on mutant 96's change
 CI4    78a532c     both             CI              --        --           --         --        --     pass in 25 min, ECO bench added, 13 self-tests, top's mutants OPEN
+RL6    bf6c3e1     both             release         --        --           --         --        --     stopped at 83 min by a machine restart, in the ECO top's sign-off
+RB1    08be049     both             final, GDS      --        --           --         --        --     new machine: partition, base top and ECO GDS equal RL5's and E1's
+MT4    08be049     moguer_huf       mutants         --        --           --         --        --     base 24 of 30 / 19 of 20, ECO 24 of 30 / 18 of 20, 0 of 53 proofs
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
