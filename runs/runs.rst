@@ -114,6 +114,8 @@ CI4    78a532c     both             CI              --        --           --   
 RL6    bf6c3e1     both             release         --        --           --         --        --     stopped at 83 min by a machine restart, in the ECO top's sign-off
 RB1    08be049     both             final, GDS      --        --           --         --        --     new machine: partition, base top and ECO GDS equal RL5's and E1's
 MT4    08be049     moguer_huf       mutants         --        --           --         --        --     base 24 of 30 / 19 of 20, ECO 24 of 30 / 18 of 20, 0 of 53 proofs
+RL7    08be049     both             release         --        --           --         --        --     stopped at 33 min: the clone had no lock beside it, so the lock check was N/A
+RL8    cdf6b9c     both             release         +34.8     0            +12.7      --        0      release 1.2: partition PASS, ECO top FAIL on mutants alone ('tool:'), package 48 files
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -150,9 +152,11 @@ MT4    08be049     moguer_huf       mutants         --        --           --   
   trials to the final layout, and its bus gates.
 - ``rl3_release.rst``: the release runs RL3, RL4 and RL5 of release 1.1.
 - ``mt3_mutant_proofs.rst``: the top's mutant survivors, the proof step
-  at the top's size and the fan-out check of the core gate's count.
+  at the top's size, the fan-out check of the core gate's count and the
+  check repeated on both top configurations on a new machine (MT4).
 - ``e1_aligner_eco.rst``: release 1.2's ECO of the aligner's start term on
   layout B11, its sign-off and own checks (runs LS2, E1, E1F and G1).
+- ``rl8_release.rst``: the release runs of release 1.2 (RL6, RL7 and RL8).
 
 Run V1 is the view check on the build that ST3 signed off, read in place; its
 figures and tolerance are in the Chip Integration Notes, section 9. Run V2 is
