@@ -219,11 +219,17 @@ enable net are removed, no other cell moves, and 39 nets are routed again.
 The partition is release 1.0's, unchanged. Layout B11 has no spare cells,
 so the change uses every layer (run record E1).
 
+Release 1.2 is commit cdf6b9c. Its package was made from a clean checkout
+of that commit by ``make release`` in run RL8 (111 minutes on eight
+threads, 19 GB of build). The later commits change only records and
+documents.
+
 6.1 Figures before and after
 ----------------------------
 
-Release 1.1's figures come from release run RL5 and the ECO's from run E1,
-and they are compared in the following table.
+Release 1.1's figures come from release run RL5 and release 1.2's from
+run E1, which release run RL8 repeated figure for figure, and they are
+compared in the following table.
 
 ===========================================  ====================  ====================
 Figure                                       Release 1.1           Release 1.2
@@ -254,7 +260,11 @@ step cannot decide them at the top's size. The row stands in
 ``signoff/pending`` as a fault of the command ('tool:'). Every other check
 of the ECO's sign-off configuration passes, its frozen table among them
 (ports, pins, pin order, outline, placement and clock tree held), as do the
-own checks on the ECO's build. The control draw lost mutant 96 of the
+own checks on the ECO's build (run RL8). The partition passes with the
+release bars in the same run. The mutant check, repeated on a new machine
+for both top configurations, gave the same draws and survivors and
+decided none of the proofs (run MT4). The package holds 48 files, and its
+check fails on the top's verdict alone. The control draw lost mutant 96 of the
 literal-bus arbiter to the changed timing of the workload. It is shown by
 the arbiter's proof, which now holds one grant a cycle (run G1).
 
@@ -270,4 +280,7 @@ the base levels and of the ECO (``make own-checks eco-own-checks``), and
 packages the partition with the ECO's top. Releases 1.0 and 1.1 are rebuilt
 from their own commits as section 5.3 says: release 1.1's top is the base
 of release 1.2, and the GDS that release 1.2's run rebuilds from it must
-equal release 1.1's byte for byte.
+equal release 1.1's byte for byte. In RL8 the partition's GDS had SHA-256
+``1b4d2026443d7775...`` (release 1.0), the base top's
+``003b8fc598c71696...`` (release 1.1) and the ECO's top
+``753057acd9e20fda...`` (run E1).
