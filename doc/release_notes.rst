@@ -215,7 +215,8 @@ The copy is synthesized again, and the fan-in cone of the aligner gate's
 enable pin is copied from the new netlist into release 1.1's routed top
 (layout B11): 16 cells are added and placed in fill sites beside the
 aligner's registers, a buffer and an inverter that served only the old
-enable net are removed, no other cell moves, and 39 nets are routed again.
+enable net are removed, no other cell moves, and 30 nets are routed again
+(39 rerouted in the sign-off command's count).
 The partition is release 1.0's, unchanged. Layout B11 has no spare cells,
 so the change uses every layer (run record E1).
 
@@ -264,9 +265,10 @@ own checks on the ECO's build (run RL8). The partition passes with the
 release bars in the same run. The mutant check, repeated on a new machine
 for both top configurations, gave the same draws and survivors and
 decided none of the proofs (run MT4). The package holds 48 files, and its
-check fails on the top's verdict alone. The control draw lost mutant 96 of the
-literal-bus arbiter to the changed timing of the workload. It is shown by
-the arbiter's proof, which now holds one grant a cycle (run G1).
+check fails on the top's verdict alone. Control mutant 96 of the
+literal-bus arbiter now survives, since the patched workload no longer
+meets the collision that showed it; the arbiter's proof, which now holds
+one grant a cycle, fails on it (run FG1).
 
 6.3 Rebuilding each release
 ---------------------------

@@ -106,7 +106,7 @@ blocks start a cycle earlier, no longer meets that collision. The locked
 testbench cannot change, so the arbiter's proof (``make formal``) now also
 holds that at most one lane is granted a cycle, the lane that it names. It
 passes on the RTL, and its self-test plants the mutant's change for the last
-lane and sees the proof fail (commit 14d69ac).
+lane and sees the proof fail (run FG1, commit 14d69ac).
 
 The new enable path is timed by the clock-gate check of the aligner's gate.
 Its slack and the other figures are compared with release 1.1's (run RL5)

@@ -2,9 +2,9 @@
 .. ip3_unknown_registers.rst : registers unknown through the load window
 .. ============================================================================
 
-==============================================
+===============================================
 Run IP3: registers unknown through the load run
-==============================================
+===============================================
 
 Run IP1 found 2,887 registers of the top unknown through the whole load
 window of the workload's netlist run, and 11.7% of the window's toggles
@@ -61,18 +61,18 @@ seconds.
 The figures on RL2's netlists at the typical corner are given in the
 following table. A second start seed gave the same power within 0.001 mW.
 
-==============================================  ===========  ===============
-Figure                                          From X (IP1  Random start
-                                                method)      (IP3)
-==============================================  ===========  ===============
-Registers unknown through the load window       2,887        0
-Toggles hidden, load (all, top's own logic)     12.8%, 31.2% 12.3%, 30.3%
-Toggles hidden, idle                            0.0%         0.0%
-Full-load standard cells                        108.637 mW   108.769 mW
-  top's own logic                               32.793 mW    32.925 mW
-Idle standard cells                             15.785 mW    15.788 mW
-Idle / full load                                14.53%       14.52%
-==============================================  ===========  ===============
+==============================================  =============  ===============
+Figure                                          From X (IP1    Random start
+                                                method)        (IP3)
+==============================================  =============  ===============
+Registers unknown through the load window       2,887          0
+Toggles hidden, load (all, top's own logic)     12.8%, 31.2%   12.3%, 30.3%
+Toggles hidden, idle                            0.0%           0.0%
+Full-load standard cells                        108.637 mW     108.769 mW
+  top's own logic                               32.793 mW      32.925 mW
+Idle standard cells                             15.785 mW      15.788 mW
+Idle / full load                                14.53%         14.52%
+==============================================  =============  ===============
 
 4 Not checked
 =============

@@ -63,21 +63,21 @@ repair (K8) inserted 1,785 hold buffers against 13,347 in ST3.
 The following table gives the full runs of the top on the signed-off
 partition. Hold buffers are counted in the final database.
 
-====  ==========  ===================================  ========  ========  ========  ===========
-Run   Commit      Change                               Setup     Hold      Slow/fast Hold
-                                                       (ps)      (ps)      mean (ps) buffers
-====  ==========  ===================================  ========  ========  ========  ===========
-ST3   c58cd50     signed off                           +16.8     +16.9     641/352   21,059
-B3    scratch     trunk, LVT tree, chains by leaf      0.0       0.0       --        12,848
-B4    scratch     ST3's tree, no hold repair at        0.0       0.0       641/351   26,681
+====  ==========  ===================================  ========  ========  ==========  ===========
+Run   Commit      Change                               Setup     Hold      Slow/fast   Hold
+                                                       (ps)      (ps)      mean (ps)   buffers
+====  ==========  ===================================  ========  ========  ==========  ===========
+ST3   c58cd50     signed off                           +16.8     +16.9     641/352     21,059
+B3    scratch     trunk, LVT tree, chains by leaf      0.0       0.0       --          12,848
+B4    scratch     ST3's tree, no hold repair at        0.0       0.0       641/351     26,681
                   global route
-B5    2d20c1a     B3, no hold repair at global route   0.0       0.0       508/300   8,987
-B6    e18ca7c     B5, balance on extracted arrivals,   -7.6      0.0       --        10,386
+B5    2d20c1a     B3, no hold repair at global route   0.0       0.0       508/300     8,987
+B6    e18ca7c     B5, balance on extracted arrivals,   -7.6      0.0       --          10,386
                   registered descriptor port
-B7    81952ff     B6, feed buffers for moved leaves    0.0       0.0       547/329   10,622
-B8    501c6d0     B7, chain outputs moved (broken)     0.0       0.0       --        --
-B9    93f5ff3     B7, chain output ports moved         0.0       0.0       --/331    11,312
-====  ==========  ===================================  ========  ========  ========  ===========
+B7    81952ff     B6, feed buffers for moved leaves    0.0       0.0       547/329     10,622
+B8    501c6d0     B7, chain outputs moved (broken)     0.0       0.0       --          --
+B9    93f5ff3     B7, chain output ports moved         0.0       0.0       --/331      11,312
+====  ==========  ===================================  ========  ========  ==========  ===========
 
 Setup and hold in this table are the flow's own figures on extracted wires
 with a 10 ps setup and 20 ps hold margin, not sign-off figures.

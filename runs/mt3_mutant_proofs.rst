@@ -177,12 +177,13 @@ Control draw                     19 of 20                18 of 20
 Survivors, all draw              9, 10, 26, 28, 29, 31   9, 10, 26, 28, 29, 31
 Survivors, control draw          91                      91, 96
 Proof runs, verdict printed      0 of 53                 0 of 53
-Replaced by the second step      22 proved, 25 set       22 proved, 25 set
-                                 aside, 108 proved       aside, 108 proved
+Replaced by the second step      22 and 108 proved, 25   22 and 108 proved, 25
+                                 set aside               set aside
 ===============================  ======================  ======================
 
-The verdicts and survivors equal those of MT3 (base) and E1 (ECO). Every
-proof log but the model's is empty in both folders. The second step's logs
+The verdicts and survivors equal those of MT3 (base) and E1 (ECO). In both
+folders the 53 proof logs are empty; only the log of the step that builds
+the proof model has lines. The second step's logs
 of the survivors are empty at the base; at the ECO each holds the progress
 lines of a property search that stops after 33 to 48 s with no verdict.
 The 'tool:' rows of both configurations therefore stand as written.

@@ -25,18 +25,19 @@ sign-off runs on eight:
   the partition's lock check read "N/A, nothing was compared" where a
   release should compare it. The lock was put beside the clone and the run
   made again as RL8.
-- RL8, from commit cdf6b9c, which adds only records to 08be049, made the
+- RL8, from commit cdf6b9c, which adds to 08be049 only records and the
+  wording of the two 'tool:' rows in ``signoff/pending``, made the
   release in 111 minutes (09:04 to 10:56), with a build of 19 GB. Its steps
   are given in the following table.
 
 ======================================  ==================================================
 Step                                    RL8
 ======================================  ==================================================
-Free space under ``build/``             114 GB, 40 GB needed
+Free space under ``build/``             110 GB, 40 GB needed
 Both levels and the ECO, RTL to views   built
 Base GDS checksums                      partition ``1b4d2026443d7775...`` (release 1.0),
                                         top ``003b8fc598c71696...`` (layout B11, RL5)
-ECO's GDS checksum                      ``753057acd9e20fda...`` (run E1)
+ECO's GDS checksum                      ``753057acd9e20fda...`` (run E1), from the manifest
 Partition sign-off, ``--release``       SIGNOFF PASS, 29 checks
 ECO top sign-off, ``--release``         SIGNOFF FAIL: mutants alone ('tool:' row), 31
                                         checks passed
@@ -81,8 +82,15 @@ equals E1's: setup +34.8 ps at the slow corner, hold +12.7 ps at the fast
 one, 9,582 literals per 1,000 cycles on the workload and 1,116 on the tiny
 case, 48,215 cycles, workload power 485.32 mW, drop 1.768%, clock-pin slew
 38.1 ps, port skew 31.7 ps, 109,849 cells as placed, and the ECO's 16
-cells added, 2 removed, none resized or moved and 39 nets rerouted. The
-ECO's change report gives 13,288 hold buffers at its start and at its end.
+cells added, 2 removed, none resized or moved and 39 nets rerouted in the
+command's count; the ECO stage's own report gives 30 nets unrouted and
+routed again, and 13,288 hold buffers at its start and at its end.
+
+The LVS check traced the GDS's metal and vias to the cells' pins, since
+the kit has no LVS deck, and extracted no device; power and drop are
+estimates, as the command notes, since the SRAMs have no layout. RL8 did
+not run the base top's configuration (``signoff/moguer_huf.toml``); release
+1.1's run RL5 ran it, and it failed on the mutant bar alone.
 
 3 Own checks and package
 ========================
@@ -96,9 +104,9 @@ gate-enable cone with 3 registers and 1 pin reached, and the gating
 lockstep check with all 11 gates held open in its reference copy on three
 seeds.
 
-The package (manifest in ``runs/release/rl8_manifest.txt``) holds the
-partition's 20 files from the base build and the top's 24 from the ECO's
-build. Its check gave::
+The package (manifest in ``runs/release/rl8_manifest.txt``) holds 22 files
+under the partition's folder, 20 of them from the base build, and 26 under
+the top's, 24 of them from the ECO's build. Its check gave::
 
     release_verify: 48 files listed, 48 of 48 parts present and intact
     release_verify: huf_partition (huf_partition) 20 of 20 figures within 2% of runs/signoff.csv
@@ -106,8 +114,10 @@ build. Its check gave::
     release_verify: FAIL, moguer_huf/signoff/report.json: sign-off verdict FAIL, not PASS
     release: NOT SIGNED OFF: moguer_huf_eco1; build/release from commit cdf6b9c40d58177d8366f5f7664f7fcccbc85bc2
 
-The partition's 22 layout and view files in the package equal RL5's, and
-the top's differ, as the ECO changes them. Three kinds of file in the
+Of the partition's 22 files, 18 equal RL5's, every layout and view file
+among them; its reports of equivalence, scan shift, the netlist's unknown
+check and sign-off differ. The top's files differ, as the ECO changes
+them. Three kinds of file in the
 package still give the build folder as an absolute path: the two levels'
 ``checks/equiv.txt``, the top's ``checks/idle_power.txt`` and each level's
 ``signoff/report.json``. The manifest and the excerpts under ``runs/`` give

@@ -107,9 +107,9 @@ RL5    653fbd1     both             release         +32.8     0            +13.1
 CI2    bd5551c     both             CI              --        --           --         --        --     pass in 27 min, top's mutants OPEN ('tool:')
 FP1    4edff5d     moguer_huf       proof           --        --           --         --        --     FSE pass never waits: PASS in 28 min, self-test fails at step 5
 LS2    2066afa     moguer_huf       lockstep        --        --           --         --        --     patched RTL, all 11 gates open: 3 seeds pass; release 1.1 fails
-E1     aaaa327     moguer_huf_eco1  ECO, sign-off   +34.8     0            +12.7      --        0      16 cells added, 2 swept; FAIL: mutants ('tool:'), frozen list, record
+E1     aaaa327     moguer_huf_eco1  ECO, sign-off   +34.8     0            +12.7      --        0      16 cells added, 2 removed; FAIL: mutants ('tool:'), frozen list, record
 E1F    190ba4d     moguer_huf_eco1  frozen          --        --           --         --        --     PASS: 16 added, 2 removed, 0 moved, 39 nets rerouted
-G1     14d69ac     moguer_huf       proof           --        --           --         --        --     one grant a cycle: PASS; self-test fails on mutant 96's change
+FG1    14d69ac     moguer_huf       proof           --        --           --         --        --     one grant a cycle: PASS; self-test fails on mutant 96's change
 CI4    78a532c     both             CI              --        --           --         --        --     pass in 25 min, ECO bench added, 13 self-tests, top's mutants OPEN
 RL6    bf6c3e1     both             release         --        --           --         --        --     stopped at 83 min by a machine restart, in the ECO top's sign-off
 RB1    08be049     both             final, GDS      --        --           --         --        --     new machine: partition, base top and ECO GDS equal RL5's and E1's
@@ -155,7 +155,7 @@ RL8    cdf6b9c     both             release         +34.8     0            +12.7
   at the top's size, the fan-out check of the core gate's count and the
   check repeated on both top configurations on a new machine (MT4).
 - ``e1_aligner_eco.rst``: release 1.2's ECO of the aligner's start term on
-  layout B11, its sign-off and own checks (runs LS2, E1, E1F and G1).
+  layout B11, its sign-off and own checks (runs LS2, E1, E1F and FG1).
 - ``rl8_release.rst``: the release runs of release 1.2 (RL6, RL7 and RL8).
 
 Run V1 is the view check on the build that ST3 signed off, read in place; its
