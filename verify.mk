@@ -45,12 +45,15 @@ formal-long-%:
 # Function checks of the sign-off command
 # ============================================================================
 
-bench-check:
+bench-check: bench-check-top bench-check-partition eco-bench-check
+
+bench-check-top:
 	signoff run signoff/moguer_huf.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) \
 	    --out $(SIGNOFF_OUT)/moguer_huf.function
+
+bench-check-partition:
 	signoff run signoff/huf_partition.toml -j $(SIGNOFF_CORES) --only $(PARTITION_CHECKS) \
 	    --out $(SIGNOFF_OUT)/huf_partition.function
-	$(MAKE) --no-print-directory eco-bench-check
 
 # ============================================================================
 # Layout at full size
@@ -442,8 +445,12 @@ ci:
 	@$(MAKE) --no-print-directory -j 2 --output-sync=target own-checks early-check
 	@$(MAKE) --no-print-directory selftest
 
-ci-function: bench-check
+# The top's function checks (its mutants above all) are CI's longest step,
+# so the partition's and the ECO's run once the layout has finished, beside
+# them, on four threads.
+ci-function: bench-check-top
 ci-layout: flow-check
+	@$(MAKE) --no-print-directory bench-check-partition eco-bench-check SIGNOFF_CORES=4
 ci-model: model-check formal
 
-.PHONY: model-check bench-check flow-check early-check ci ci-function ci-layout ci-model
+.PHONY: model-check bench-check bench-check-top bench-check-partition flow-check early-check ci ci-function ci-layout ci-model
