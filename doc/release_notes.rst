@@ -222,8 +222,9 @@ so the change uses every layer (run record E1).
 
 Release 1.2 is commit cdf6b9c. Its package was made from a clean checkout
 of that commit by ``make release`` in run RL8 (111 minutes on eight
-threads, 19 GB of build). The later commits change only records and
-documents.
+threads, 19 GB of build). The later commits change records and documents,
+and the order of CI's steps (``verify.mk``), which ``make release`` does
+not use.
 
 6.1 Figures before and after
 ----------------------------

@@ -116,6 +116,8 @@ RB1    08be049     both             final, GDS      --        --           --   
 MT4    08be049     moguer_huf       mutants         --        --           --         --        --     base 24 of 30 / 19 of 20, ECO 24 of 30 / 18 of 20, 0 of 53 proofs
 RL7    08be049     both             release         --        --           --         --        --     stopped at 33 min: the clone had no lock beside it, so the lock check was N/A
 RL8    cdf6b9c     both             release         +34.8     0            +12.7      --        0      release 1.2: partition PASS, ECO top FAIL on mutants alone ('tool:'), package 48 files
+CI5    470935a     both             CI              --        --           --         --        --     pass in 28 min 58 s, clean clone, empty HOME; function step the longest
+CI6    02c1185     both             CI              --        --           --         --        --     pass in 24 min 45 s, partition and ECO function checks after the layout
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
