@@ -2,15 +2,17 @@
 # eco.mk : functional change on the released top
 # ============================================================================
 
-# Release 1.2 changes the top of release 1.1 by ECO. The patches of eco/ go
-# onto a copy of the RTL, the copy is synthesized again, and the fan-in cones
-# of the changed pins are copied into release 1.1's routed top, whose
-# database the base flow above still builds unchanged.
-ECO_NAME        := eco1
+# A functional change to the released top goes in by ECO. Its patches of
+# eco/ go onto a copy of the RTL, the copy is synthesized again, and the
+# fan-in cones of the changed pins are copied into the released top's routed
+# database, which the base flow above still builds unchanged. Each change
+# names itself, its patches and its pins, and has its own sign-off
+# configuration signoff/moguer_huf_NAME.toml; none is open on this release.
+ECO_NAME        ?= eco2
 ECO_ROOT        := $(BUILD)/$(ECO_NAME)
 ECO_DIR         := $(ECO_ROOT)/moguer_huf
-ECO_PATCHES     := eco/aligner_start.patch
-ECO_PINS        := u_out_align.u_gate.u_cell/ENA
+ECO_PATCHES     ?=
+ECO_PINS        ?=
 ECO_REGISTERS   := DFF* SDF* ICG* DHL* DLL* fakeram* huf_partition
 ECO_BASE_DB     := $(BUILD)/moguer_huf/6_final.odb
 ECO_RTL_FILES   := $(wildcard rtl/*.sv)
@@ -22,6 +24,8 @@ ECO_CONFIG      := signoff/moguer_huf_$(ECO_NAME).toml
 # ============================================================================
 
 $(ECO_DIR)/rtl.stamp: FORCE
+	$(if $(strip $(ECO_PATCHES)),,$(error eco: ECO_PATCHES names no patch for $(ECO_NAME)))
+	$(if $(strip $(ECO_PINS)),,$(error eco: ECO_PINS names no changed pin for $(ECO_NAME)))
 	$(call stamp,$(ECO_RTL_FILES) $(ECO_PATCHES) design.json,)
 
 # The sign-off command reads the patched copy through a design file that
@@ -193,7 +197,7 @@ eco-check-gating_lockstep:
 eco-check-gate_cone:
 	$(ECO_CHECK_MAKE) gate-cone GATE_CONE_RTL=$(ECO_DIR)/rtl GATE_CONE_WORK=$(ECO_DIR)/checks/gate_cone
 
-# A miss passes only where signoff/pending lists its key, eco1_CHECK.
+# A miss passes only where signoff/pending lists its key, NAME_CHECK.
 eco-own-check-%:
 	@scripts/pending_gate $(ECO_NAME)_$* $(MAKE) --no-print-directory eco-check-$*
 

@@ -45,7 +45,7 @@ formal-long-%:
 # Function checks of the sign-off command
 # ============================================================================
 
-bench-check: bench-check-top bench-check-partition eco-bench-check
+bench-check: bench-check-top bench-check-partition
 
 bench-check-top:
 	signoff run signoff/moguer_huf.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) \
@@ -150,7 +150,7 @@ LOCKSTEP_SEEDS  := 1 2 3
 gating-lockstep:
 	@status=0; \
 	for seed in $(LOCKSTEP_SEEDS); do \
-	    python3 scripts/gating_lockstep.py --build $(BUILD) --seed $$seed || status=1; \
+	    python3 scripts/gating_lockstep.py --build $(BUILD) --open-aligner --seed $$seed || status=1; \
 	done; \
 	verdict=PASS; [ $$status = 0 ] || verdict=FAIL; \
 	{ cat $(foreach seed,$(LOCKSTEP_SEEDS),$(BUILD)/moguer_huf/checks/gating_lockstep_seed$(seed).txt); \
@@ -418,15 +418,14 @@ early-check:
 # Full sign-off, outside CI
 # ============================================================================
 
-# Both levels from RTL to their hand-off views and the ECO of the top, the
-# partition's run before the tops', since a top takes the partition's power
-# from that run, and then the own checks and the proofs too long for CI.
+# Both levels from RTL to their hand-off views, the partition's run before
+# the top's, since the top takes the partition's power from that run, and
+# then the own checks and the proofs too long for CI.
 signoff:
-	$(MAKE) handoff-huf_partition handoff-moguer_huf handoff-$(ECO_NAME)
+	$(MAKE) handoff-huf_partition handoff-moguer_huf
 	signoff run signoff/huf_partition.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/moguer_huf.toml -j $(SIGNOFF_CORES)
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES)
-	$(MAKE) -k own-checks eco-own-checks
+	$(MAKE) -k own-checks
 	$(MAKE) formal-long
 
 .PHONY: signoff
@@ -446,11 +445,11 @@ ci:
 	@$(MAKE) --no-print-directory selftest
 
 # The top's function checks (its mutants above all) are CI's longest step,
-# so the partition's and the ECO's run once the layout has finished, beside
-# them, on four threads.
+# so the partition's run once the layout has finished, beside them, on four
+# threads.
 ci-function: bench-check-top
 ci-layout: flow-check
-	@$(MAKE) --no-print-directory bench-check-partition eco-bench-check SIGNOFF_CORES=4
+	@$(MAKE) --no-print-directory bench-check-partition SIGNOFF_CORES=4
 ci-model: model-check formal
 
 .PHONY: model-check bench-check bench-check-top bench-check-partition flow-check early-check ci ci-function ci-layout ci-model
