@@ -250,20 +250,14 @@ module huf_gating_lockstep_tb;
     force u_open.u_core_gate.en                    = 1'b1;
     force u_open.u_weight_dec.u_gate.en            = 1'b1;
     force u_open.u_table_build.u_gate.en           = 1'b1;
-    force u_open.u_table_build.u_set_gate.en       = 1'b1;
+    force u_open.u_weight_dec.u_set_gate.en        = 1'b1;
+    force u_open.u_tbl_gate.en                     = 1'b1;
+    force u_open.u_rsp_gate.en                     = 1'b1;
     force u_open.u_litbuf.u_gate.en                = 1'b1;
     force u_open.u_partition_0.u_io.u_part_gate.en = 1'b1;
     force u_open.u_partition_1.u_io.u_part_gate.en = 1'b1;
     force u_open.u_partition_2.u_io.u_part_gate.en = 1'b1;
     force u_open.u_partition_3.u_io.u_part_gate.en = 1'b1;
-  end
-
-  for (genvar part = 0; part < PARTS; part++) begin : g_open_boundary
-    initial begin
-      force u_open.g_bnd[part].u_tbl_gate.en = 1'b1;
-      force u_open.g_bnd[part].u_rsp_gate.en = 1'b1;
-      force u_open.g_bnd[part].u_lw_gate.en  = 1'b1;
-    end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_open_lane
