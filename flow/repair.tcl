@@ -23,7 +23,9 @@ if {[info exists hold_repair] && !$hold_repair} { set hold_margin "" }
 # Global-route estimates leave some tens of picoseconds to extraction, so the
 # last misses are repaired on extracted wires and routed again in place.
 remove_fillers
+if {[info exists hold_cells]} { unset_dont_use $hold_cells }
 repair_extracted $platform_dir/rcx_patterns.rules $routed_setup_margin $hold_margin
+if {[info exists hold_cells]} { set_dont_use $hold_cells }
 filler_placement $filler_cells
 check_placement
 

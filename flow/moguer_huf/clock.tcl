@@ -232,9 +232,10 @@ proc delay_early_leaves {buffer window} {
             if {[leaf_mean $leaf] > $target - $window} continue
             set box [[$block findInst $leaf] getBBox]
             set place [list [micron [$box xMin]] [micron [$box yMin]]]
-            insert_buffer -buffer_cell $buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $leaf/A]] \
-                -location $place -buffer_name band_delay_$added -net_name band_delay_net_$added
-            [$block findNet band_delay_net_$added] setSigType CLOCK
+            # The new net's name can carry a number after the one given.
+            set delay [insert_buffer -buffer_cell $buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $leaf/A]] \
+                -location $place -buffer_name band_delay_$added -net_name band_delay_net_$added]
+            [[[$block findInst [get_full_name $delay]] findITerm Y] getNet] setSigType CLOCK
             incr added
             incr early
         }
@@ -335,10 +336,11 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 if {$hold_repair} {
-    repair_timing -setup -hold -hold_margin $hold_repair_margin
-} else {
-    repair_timing -setup
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_repair_margin
+    set_dont_use $hold_cells
 }
 join_region_groups
 detailed_placement

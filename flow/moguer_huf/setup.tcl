@@ -85,7 +85,10 @@ set trunk_buffer        BUFx16f_ASAP7_75t_L
 set trunk_branch_buffer BUFx12_ASAP7_75t_L
 set trunk_pin_offset    6.0
 set trunk_balance_gap   12.0
-set band_leaf_window    10.0
+# The band's read data registers may stand this far ahead of the mean, which
+# serves the hold of the AXI read data inputs, whose budget counts from the
+# mean; the port skew limit is 5% of the period.
+set band_leaf_window    25.0
 # Placement estimates at the clock stage read each tree later than the
 # extracted layout does, at the slow corner, by these amounts (ps, run B5):
 # the top's own tree by 45, reg_clk's chain and tree by 35, and the
@@ -94,6 +97,10 @@ set band_leaf_window    10.0
 set estimate_excess     {clk 45.0 reg_clk 35.0 partitions 5.0}
 set scan_hop_buffer     BUFx2_ASAP7_75t_R
 set hold_repair_margin  10
+# Hold repair takes the kit's delay cells, which the flow otherwise bars
+# with every *xp* cell. At the fast corner HB1 gives about 13 ps in 0.058
+# um2 and HB4 about 36 ps in 0.102 um2, against 15 ps for a BUFx2 in 0.073.
+set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Hold repair runs at the tree, at global route and on extracted wires.
 # HOLD_REPAIR=0 in the environment leaves it out at all three, so that the
@@ -106,7 +113,10 @@ set hold_repair         [expr {[info exists ::env(HOLD_REPAIR)] ? $::env(HOLD_RE
 
 set route_adjustment    0.25
 set routed_setup_margin 10
-set routed_hold_margin  20
+# Flat timing of the top with the partitions read hold some 2 ps worse
+# than the top alone (run RL8), so 10 ps at the repair leaves sign-off and
+# flat timing above 0 with the 8 ps of uncertainty still counted.
+set routed_hold_margin  10
 set filler_cells        {}
 foreach flavour {R L SL} {
     foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
