@@ -258,6 +258,7 @@ FORCE:
 
 .PHONY: macros synth place check pictures views gds handoff view-stage bumps release-check clean FORCE
 include tools/equiv.mk
+include tools/units.mk
 include verify.mk
 include eco.mk
 include release.mk

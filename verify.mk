@@ -358,6 +358,37 @@ idle-power-selftest:
 .PHONY: idle-power idle-power-selftest stage-power power-breakdown
 
 # ============================================================================
+# Cells by unit of the top
+# ============================================================================
+
+# The flat netlist names only its registers by unit, so the top is
+# synthesized again with its modules kept. The logic is still optimised
+# across their borders, and the report checks its totals against the flat
+# synthesis of the same files.
+UNIT_AREA_DIR    := $(BUILD)/moguer_huf/units
+UNIT_AREA        := $(BUILD)/moguer_huf/reports/unit_area.txt
+moguer_huf_UNITS := u_desc_queue u_scheduler u_fetch u_weight_dec u_table_build \
+                    u_litbuf u_out_align u_regs
+
+$(UNIT_AREA): $(moguer_huf_RTL) constraints/moguer_huf.func.sdc $(TOOL_FILES) tools/synth_units.tcl \
+              $(BUILD)/moguer_huf/macros.mk $(BUILD)/moguer_huf/synth/moguer_huf.v
+	@echo "synthesis: moguer_huf by unit"
+	@mkdir -p $(UNIT_AREA_DIR) $(@D)
+	@SYNTH_TOP=moguer_huf SYNTH_OUT=$(UNIT_AREA_DIR) SYNTH_SDC=constraints/moguer_huf.func.sdc \
+	SYNTH_RTL="$(moguer_huf_RTL)" SYNTH_BLACKBOXES="$(moguer_huf_BOXES)" SYNTH_LIBS="$(SLOW_LIBS)" \
+	SYNTH_MACRO_LIBS="$(call view_of,moguer_huf,MACRO_LIBS)" \
+	SYNTH_LEFS="$(CELL_LEFS) $(call view_of,moguer_huf,MACRO_LEFS)" \
+	SYNTH_UNITS="$(moguer_huf_UNITS)" SYNTH_FLAT=$(BUILD)/moguer_huf/synth/synth_results.txt \
+	SYNTH_REPORT=$@.new \
+	$(call synthesize_units,$(UNIT_AREA_DIR)) || { tail -n 3 $(UNIT_AREA_DIR)/units.log; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+unit-area: $(UNIT_AREA)
+
+.PHONY: unit-area
+
+# ============================================================================
 # Hold census of the top
 # ============================================================================
 
@@ -380,6 +411,26 @@ hold-census:
 	@cat $(CENSUS_REPORT)
 
 .PHONY: hold-census
+
+# ============================================================================
+# Spare gates of the top
+# ============================================================================
+
+# Spare groups of a placed or routed top, and the farthest register of the
+# middle and north bands from a complete group. The default reads this
+# build's final layout.
+SPARE_DB        ?= $(BUILD)/moguer_huf/6_final.odb
+SPARE_REPORT    ?= $(BUILD)/moguer_huf/reports/spare_check.txt
+
+spare-check:
+	@mkdir -p $(dir $(SPARE_REPORT)) && rm -f $(SPARE_REPORT)
+	@status=0; \
+	FLOW_LEVEL=moguer_huf FLOW_BUILD=$(BUILD)/moguer_huf SPARE_DB=$(SPARE_DB) SPARE_REPORT=$(SPARE_REPORT) \
+	$(call layout,scripts/spare_check.tcl,$(basename $(SPARE_REPORT)).log) || status=1; \
+	cat $(SPARE_REPORT) 2>/dev/null || tail -5 $(basename $(SPARE_REPORT)).log; \
+	exit $$status
+
+.PHONY: spare-check
 
 # ============================================================================
 # Own checks in CI

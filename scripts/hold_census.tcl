@@ -348,8 +348,14 @@ foreach inst [$block getInsts] {
             }
         }
     }
-    set path_end [find_timing_paths -through $output -path_delay min]
-    if {![llength $path_end]} {
+    # one path for each path group, of which the worst counts
+    set path_end ""
+    foreach candidate [find_timing_paths -through $output -path_delay min] {
+        if {$path_end eq "" || [get_property $candidate slack] < [get_property $path_end slack]} {
+            set path_end $candidate
+        }
+    }
+    if {$path_end eq ""} {
         set class "untimed"
     } else {
         set class [path_class $path_end]
