@@ -46,6 +46,7 @@ huf_partition_BOXES     :=
 huf_partition_BLOCKS    :=
 moguer_huf_BOXES        := huf_partition
 moguer_huf_BLOCKS       := huf_partition
+moguer_huf_PLACE_FILES  := flow/spares.tcl
 moguer_huf_CLOCK_FILES  := flow/scan_order.tcl
 
 block_lefs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/final/$(block).lef)
@@ -116,7 +117,7 @@ $(BUILD)/$(1)/2_pdn.odb: $(BUILD)/$(1)/2_pdn.stamp
 	$$(call run_stage,$(1),pdn)
 
 $(BUILD)/$(1)/3_place.stamp: FORCE $(BUILD)/$(1)/2_pdn.odb
-	$$(call stamp,$(BUILD)/$(1)/2_pdn.odb $(STAGE_FILES) flow/$(1)/setup.tcl flow/$(1)/place.tcl constraints/$(1).func.sdc $$(call block_libs,$(1)),$(SLOW_LIBS) $(DONT_USE_CELLS))
+	$$(call stamp,$(BUILD)/$(1)/2_pdn.odb $(STAGE_FILES) flow/$(1)/setup.tcl flow/$(1)/place.tcl $$($(1)_PLACE_FILES) constraints/$(1).func.sdc $$(call block_libs,$(1)),$(SLOW_LIBS) $(DONT_USE_CELLS))
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.stamp
 	$$(call run_stage,$(1),place)

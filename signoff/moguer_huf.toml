@@ -118,6 +118,40 @@ names  = ["m_axi_rid[2]"]
 reason = "lane j of partition p reads with ID {0, p, j}, and with four lanes j[2] is always zero, so responses are steered by the other ID bits"
 
 # ----------------------------------------------------------------------------
+# Chip interface of release 1.2
+# ----------------------------------------------------------------------------
+
+# Release 1.3 lays the top out again inside release 1.2's interface. The
+# reference holds release 1.2's outline, rows, pins and partitions, written
+# by scripts/frame_reference.py from release 1.2's final top DEF.
+[frozen]
+start = "signoff/moguer_huf.frame.def"
+keep  = ["ports", "pins", "pin_order", "outline"]
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.3
+# ----------------------------------------------------------------------------
+
+# The top's area comes down by a tenth from release 1.2's 16,764.4 um2,
+# spare gates included, and throughput and workload power stay at least as
+# good as release 1.2's (run RL8).
+[[goal]]
+figure = "cell_area_um2"
+max    = 15090
+
+[[goal]]
+figure = "bench_literals_per_kcycle"
+min    = 9582
+
+[[goal]]
+figure = "bench_tiny_literals_per_kcycle"
+min    = 1116
+
+[[goal]]
+figure = "power_mw"
+max    = 485.32
+
+# ----------------------------------------------------------------------------
 # Faults of the design review's findings
 # ----------------------------------------------------------------------------
 

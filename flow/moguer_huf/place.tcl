@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 source flow/moguer_huf/setup.tcl
 
 open_stage 2_pdn
@@ -114,6 +115,13 @@ detailed_placement
 # to 90 um, so timing is repaired once more from legal positions.
 estimate_parasitics -placement
 repair_timing -setup
+
+# ============================================================================
+# Spare gates
+# ============================================================================
+
+# Spares in the north band join its group with the repair buffers.
+place_spare_groups
 join_region_groups
 detailed_placement
 check_placement

@@ -73,6 +73,16 @@ set root_gate_step      4.0
 set clock_ports         {clk reg_clk}
 set port_clocks         {reg_clk {s_axil_* reg_rst_n}}
 
+# Spare groups
+# Each group holds the gates of a cone the size of the output aligner's
+# start term. The pitch keeps every point of a grid cell within 27 um
+# (Manhattan) of the cell's centre, 3 um inside the reach of a cone's wires.
+set spare_cells         {NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 INVx1_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 2}
+set spare_tie_cell      TIELOx1_ASAP7_75t_R
+set spare_pitch         27.0
+set spare_macro_keepout 4.0
+set spare_reach         30.0
+
 # ============================================================================
 # Clock tree
 # ============================================================================
