@@ -46,6 +46,7 @@ huf_partition_BOXES     :=
 huf_partition_BLOCKS    :=
 moguer_huf_BOXES        := huf_partition
 moguer_huf_BLOCKS       := huf_partition
+moguer_huf_FLOORPLAN_FILES := signoff/moguer_huf.frame.def
 moguer_huf_PLACE_FILES  := flow/spares.tcl
 moguer_huf_CLOCK_FILES  := flow/scan_order.tcl
 
@@ -105,7 +106,7 @@ synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 
 # ---- layout stages
 $(BUILD)/$(1)/1_floorplan.stamp: FORCE $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/macros.tcl $$(call block_lefs,$(1))
-	$$(call stamp,$(BUILD)/$(1)/synth/$(1).v $(STAGE_FILES) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/macros.tcl $$(call block_lefs,$(1)) $$(call block_libs,$(1)),$(SLOW_LIBS))
+	$$(call stamp,$(BUILD)/$(1)/synth/$(1).v $(STAGE_FILES) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $$($(1)_FLOORPLAN_FILES) constraints/$(1).func.sdc $(BUILD)/$(1)/macros.tcl $$(call block_lefs,$(1)) $$(call block_libs,$(1)),$(SLOW_LIBS))
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/1_floorplan.stamp
 	$$(call run_stage,$(1),floorplan)

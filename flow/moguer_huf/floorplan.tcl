@@ -171,28 +171,38 @@ puts "floorplan: $north_count port registers held in the north band"
 # Pins
 # ============================================================================
 
-# Side pins stay within the middle band, the only stretch of the east and
-# west edges that no partition covers, and scan pins within the channel
-# between the south partitions.
-set band_range [format "%.2f-%.2f" [expr {$middle_y0 + 1}] [expr {$middle_y1 - 1}]]
-set scan_range [format "%.2f-%.2f" [expr {$west_x + $part_w + 0.5}] [expr {$east_x - 0.5}]]
-
-proc ports_like {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
-        }
+# The chip interface is release 1.2's, so every signal pin takes the layer,
+# shape and place that it has in the interface reference, which
+# scripts/frame_reference.py wrote from release 1.2's final top. Release 1.2
+# placed them with place_pins: side pins within the middle band, the AXI4
+# pins on the north edge and the scan pins between the south partitions.
+proc reference_pins {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set pins {}
+    set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+    foreach {-> name layer x0 y0 x1 y1 x y} [regexp -all -inline -- $pattern $text] {
+        lappend pins [list $name $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
     }
-    return $names
+    return $pins
 }
 
-set_io_pin_constraint -pin_names [ports_like {m_axi_*}] -region top:*
-set_io_pin_constraint -pin_names [ports_like {lit_*}] -region right:$band_range
-set_io_pin_constraint -pin_names [ports_like {clk reg_clk rst_n reg_rst_n desc_* s_axil_*}] \
-    -region left:$band_range
-set_io_pin_constraint -pin_names [ports_like {scan_*}] -region bottom:$scan_range
-place_pins -hor_layers $pin_layer_along -ver_layers $pin_layer_across
+set reference [reference_pins $pin_reference]
+set signal_ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { lappend signal_ports [$bterm getName] }
+}
+if {[lsort [lmap pin $reference { lindex $pin 0 }]] ne [lsort $signal_ports]} {
+    error "floorplan: the ports differ from those of $pin_reference"
+}
+foreach pin $reference {
+    lassign $pin name layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer \
+        -location [list [micron [expr {($x0 + $x1) / 2.0}]] [micron [expr {($y0 + $y1) / 2.0}]]] \
+        -pin_size [list [micron [expr {$x1 - $x0}]] [micron [expr {$y1 - $y0}]]]
+}
+puts "floorplan: [llength $reference] pins placed as in $pin_reference"
 
 # ============================================================================
 # Taps

@@ -91,6 +91,31 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     puts "root gates: [$gate getName] at [micron $x] [micron $gate_y] with [expr {$layer - 1}] enable cells"
     incr slot
 }
+
+# Free registers that stood alone across the die each took a branch of the
+# free tree, which is clocked in every cycle, idle or not. Those that drive
+# a partition's reset and clock enable pins, and the core enable's hold,
+# stand beside the root gates instead; their paths have a whole cycle.
+set root_free {}
+foreach iterm [[$clock_port getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential] || [string match $clock_gate_cells [[$inst getMaster] getName]]} continue
+    foreach pattern $root_free_registers {
+        if {[string match $pattern [$inst getName]]} { lappend root_free $inst; break }
+    }
+}
+set free_x [expr {$gate_x + $slot * $gate_step}]
+set layer 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_free] {
+    $inst setLocation $free_x [expr {$gate_y + $layer * $row_height}]
+    $inst setPlacementStatus PLACED
+    incr layer
+    if {$layer == 4} {
+        set layer 0
+        incr free_x $gate_step
+    }
+}
+puts "root gates: [llength $root_free] free registers beside them"
 detailed_placement
 
 # The tree builder moves clock gates towards their loads unless they are locked.
@@ -98,6 +123,7 @@ foreach gate $root_gates {
     $gate setPlacementStatus LOCKED
     foreach driver [enable_drivers $gate] { $driver setPlacementStatus LOCKED }
 }
+foreach inst $root_free { $inst setPlacementStatus LOCKED }
 
 # ============================================================================
 # Repair

@@ -24,8 +24,7 @@ set min_logic_strip     30.0
 set band_density        0.50
 set north_band_registers {u_fetch.r_* u_fetch.ar_select* u_fetch.ar_slot_*}
 
-set pin_layer_across    M5
-set pin_layer_along     M4
+set pin_reference       signoff/moguer_huf.frame.def
 set scan_in_port        scan_in
 set scan_out_port       scan_out
 set core_chains         {40 41 42 43 44 45 46 47 48 49 50 51 52}
@@ -70,6 +69,7 @@ set clock_gate_cells    ICG*
 set root_gate_count     1
 set root_gate_offset    8.0
 set root_gate_step      4.0
+set root_free_registers {g_bnd*.rst_q* g_bnd*.clk_en_q* core_hold_q*}
 set clock_ports         {clk reg_clk}
 set port_clocks         {reg_clk {s_axil_* reg_rst_n}}
 
@@ -77,7 +77,9 @@ set port_clocks         {reg_clk {s_axil_* reg_rst_n}}
 # Each group holds the gates of a cone the size of the output aligner's
 # start term. The pitch keeps every point of a grid cell within 27 um
 # (Manhattan) of the cell's centre, 3 um inside the reach of a cone's wires.
-set spare_cells         {NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 INVx1_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 2}
+# A buffer and a delay cell in each group serve a hold fix in the metal too.
+set spare_cells         {NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 INVx1_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 2
+                         BUFx2_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 1}
 set spare_tie_cell      TIELOx1_ASAP7_75t_R
 set spare_pitch         27.0
 set spare_macro_keepout 4.0
@@ -95,10 +97,7 @@ set trunk_buffer        BUFx16f_ASAP7_75t_L
 set trunk_branch_buffer BUFx12_ASAP7_75t_L
 set trunk_pin_offset    6.0
 set trunk_balance_gap   12.0
-# The band's read data registers may stand this far ahead of the mean, which
-# serves the hold of the AXI read data inputs, whose budget counts from the
-# mean; the port skew limit is 5% of the period.
-set band_leaf_window    25.0
+set band_leaf_window    10.0
 # Placement estimates at the clock stage read each tree later than the
 # extracted layout does, at the slow corner, by these amounts (ps, run B5):
 # the top's own tree by 45, reg_clk's chain and tree by 35, and the
