@@ -38,7 +38,7 @@ mkdir -p "$work"
 
 # A planted fault must show before any mismatch of the RTL itself, so that
 # the check is seen to catch the fault and not an older difference.
-python3 scripts/gating_lockstep.py --build "$work/as_is" > "$work/as_is.log" 2>&1
+python3 scripts/gating_lockstep.py --build "$work/as_is" --open-aligner > "$work/as_is.log" 2>&1
 status=$?
 case $status in
     0) baseline=-1 ;;
@@ -70,7 +70,7 @@ expect_fault() {
 # ============================================================================
 
 bad_rtl intake moguer_huf.sv "  assign core_active = intake_active" "  assign core_active = 1'b0"
-python3 scripts/gating_lockstep.py --build "$work/intake" --rtl-dir "$work/intake/rtl" \
+python3 scripts/gating_lockstep.py --build "$work/intake" --rtl-dir "$work/intake/rtl" --open-aligner \
     > "$work/intake.log" 2>&1
 expect_fault intake $?
 
@@ -81,7 +81,7 @@ expect_fault intake $?
 bad_rtl command huf_lane.sv \
     "      gate_en <= gate_hold | busy | cmd_valid | cmd_arriving | tbl_arriving;" \
     "      gate_en <= gate_hold | busy | cmd_valid | tbl_arriving;"
-python3 scripts/gating_lockstep.py --build "$work/command" --rtl-dir "$work/command/rtl" \
+python3 scripts/gating_lockstep.py --build "$work/command" --rtl-dir "$work/command/rtl" --open-aligner \
     > "$work/command.log" 2>&1
 expect_fault command $?
 
@@ -92,12 +92,12 @@ expect_fault command $?
 # Both change only power, so the ports show nothing and the quiet-gate check
 # must fail on them.
 bad_rtl count_up huf_fetch.sv "    end else if (ar_taken && !r_accept) begin" "    end else if (ar_taken) begin"
-python3 scripts/gating_lockstep.py --build "$work/count_up" --rtl-dir "$work/count_up/rtl" \
+python3 scripts/gating_lockstep.py --build "$work/count_up" --rtl-dir "$work/count_up/rtl" --open-aligner \
     > "$work/count_up.log" 2>&1
 expect_fault count_up $?
 
 bad_rtl count_term huf_fetch.sv "                      | (reads_out_q != 8'd0)" "                      | (reads_out_q != 8'd2)"
-python3 scripts/gating_lockstep.py --build "$work/count_term" --rtl-dir "$work/count_term/rtl" \
+python3 scripts/gating_lockstep.py --build "$work/count_term" --rtl-dir "$work/count_term/rtl" --open-aligner \
     > "$work/count_term.log" 2>&1
 expect_fault count_term $?
 
@@ -105,12 +105,12 @@ expect_fault count_term $?
 # Bench that leaves one gate of the reference copy gated
 # ============================================================================
 
-grep -v 'u_open.u_table_build.u_set_gate.en' tests/lockstep/huf_gating_lockstep_tb.sv \
+grep -v 'u_open.u_weight_dec.u_set_gate.en' tests/lockstep/huf_gating_lockstep_tb.sv \
     > "$work/unforced_tb.sv"
-python3 scripts/gating_lockstep.py --build "$work/unforced" --bench "$work/unforced_tb.sv" \
+python3 scripts/gating_lockstep.py --build "$work/unforced" --bench "$work/unforced_tb.sv" --open-aligner \
     > "$work/unforced.log" 2>&1
 status=$?
-if [ $status = 2 ] && grep -q '^cannot run: clock gates not held open.*huf_table_build.u_set_gate' "$work/unforced.log"; then
+if [ $status = 2 ] && grep -q '^cannot run: clock gates not held open.*huf_weight_dec.u_set_gate' "$work/unforced.log"; then
     echo "pass: unforced gate refused, $(grep -m1 '^cannot run' "$work/unforced.log")"
     passed=$((passed + 1))
 else
@@ -119,16 +119,17 @@ else
 fi
 
 # ============================================================================
-# Aligner's gate held open on the RTL of release 1.1
+# Aligner's gate held open on RTL without its start term
 # ============================================================================
 
-# The switch for the ECO's check must see the late start of finding 25 on
-# the RTL without the start term.
-python3 scripts/gating_lockstep.py --build "$work/late_start" --open-aligner \
+# With every gate held open, the check must see the late start of finding
+# 25 on the RTL of release 1.1, whose aligner gate had no start term.
+bad_rtl late_start huf_out_align.sv "    .en      (gate_en || gate_start)," "    .en      (gate_en),"
+python3 scripts/gating_lockstep.py --build "$work/late_start" --rtl-dir "$work/late_start/rtl" --open-aligner \
     > "$work/late_start.log" 2>&1
 status=$?
 if [ $status = 1 ] && [ -n "$(first_cycle "$work/late_start.log")" ] \
-    && grep -q '^gates: 11 of the 11 .*kept as they stand: none' "$work/late_start.log"; then
+    && grep -q '^gates: 10 of the 10 .*kept as they stand: none' "$work/late_start.log"; then
     echo "pass: late aligner start seen, $(grep -m1 '^LOCKSTEP FAIL' "$work/late_start.log")"
     passed=$((passed + 1))
 else
