@@ -13,7 +13,9 @@ module huf_weight_pass
   input  logic              wd_rsp_valid,
   input  logic [DATA_W-1:0] wd_rsp_data,
   input  logic              wd_rsp_error,
-  input  logic              ws_take
+  input  logic              ws_take,
+  input  logic              set_load_next,
+  input  logic              set_load
 );
 
   logic                     wd_job_ready;
@@ -25,7 +27,7 @@ module huf_weight_pass
   logic                     ws_full;
   logic                     ws_valid;
   logic [3:0]               ws_max_bits;
-  logic [MAX_SYMBOLS*8-1:0] ws_sorted;
+  logic [MAX_SYMBOLS*8-1:0] set_sorted;
   logic [12*9-1:0]          ws_rank_count;
   logic                     gate_open;
 
@@ -33,7 +35,7 @@ module huf_weight_pass
   logic                     scan_en;
   assign scan_en = 1'b0;
 
-  // jobs, takes, request ready and read data left free
+  // jobs, takes, set loads, request ready and read data left free
   huf_weight_dec u_weight_dec (.*);
 
   // ==========================================================================
