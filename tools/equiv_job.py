@@ -208,7 +208,7 @@ def proof_lines(work, status):
 def main():
     args = parse_arguments()
     started = time.monotonic()
-    lines = [f"{'netlist':<14}{os.path.realpath(args.netlist)}"]
+    lines = [f"{'netlist':<14}{args.netlist}"]
     try:
         for path in [args.netlist, args.stages] + args.rtl + args.libs:
             if not os.path.exists(path):
