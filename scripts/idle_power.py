@@ -494,6 +494,18 @@ def arguments():
     return args
 
 
+
+# A path as the checkout names it, also where the build folder is a link
+def shown(args, path):
+    path = pathlib.Path(path)
+    for root, name in ((args.repo, ""), ((args.repo / "build").resolve(), "build")):
+        try:
+            relative = path.relative_to(root)
+        except ValueError:
+            continue
+        return str(pathlib.Path(name) / relative) if name else str(relative)
+    return str(path)
+
 def main():
     args = arguments()
     if not args.libs:
@@ -586,11 +598,11 @@ def main():
     cycles = {name: (windows[name][1] - windows[name][0]) / (CLK_PERIOD_NS * 1000) for name in WINDOWS}
     lines = [f"idle_power: {verdict}", "",
              "Idle against full-load standard-cell power at the typical corner.", "",
-             f"top netlist        {args.top_netlist}",
-             f"partition netlist  {args.partition_netlist}",
-             f"top parasitics     {args.top_spef}",
-             f"partition parasit. {args.partition_spef}",
-             f"activity           {source} (workload run, seed {args.seed})",
+             f"top netlist        {shown(args, args.top_netlist)}",
+             f"partition netlist  {shown(args, args.partition_netlist)}",
+             f"top parasitics     {shown(args, args.top_spef)}",
+             f"partition parasit. {shown(args, args.partition_spef)}",
+             f"activity           {shown(args, source)} (workload run, seed {args.seed})",
              f"load window        {windows['load'][0] / 1000:.0f} to {windows['load'][1] / 1000:.0f} ns, "
              f"{cycles['load']:.0f} cycles",
              f"idle window        {windows['idle'][0] / 1000:.0f} to {windows['idle'][1] / 1000:.0f} ns, "
