@@ -470,6 +470,27 @@ module huf_gating_lockstep_tb;
     end
   end
 
+  // A partition takes the stream command's fields at its pins one edge after
+  // the boundary's valid register rises, and the fields come straight from
+  // the scheduler's registers, so they must not move at the edge that raises
+  // that register.
+  for (genvar part = 0; part < PARTS; part++) begin : g_command_hold
+    logic [LANE_W+ADDR_W+SIZE_W+COUNT_W:0] fields;
+    logic [LANE_W+ADDR_W+SIZE_W+COUNT_W:0] fields_before;
+
+    assign fields = {u_gated.pin_cmd_lane[part], u_gated.pin_cmd_addr[part], u_gated.pin_cmd_size[part],
+                     u_gated.pin_cmd_count[part], u_gated.pin_cmd_error[part]};
+
+    always @(posedge clk) begin
+      if (comparing && rst_n === 1'b1 && u_gated.g_bnd[part].cmd_valid_q === 1'b1 && fields !== fields_before) begin
+        if (mismatch_ports == 0)
+          $display("LOCKSTEP FAIL cycle %0d command fields of partition %0d moved as its valid rose", clk_cycle, part);
+        mismatch_ports++;
+      end
+      fields_before <= fields;
+    end
+  end
+
   // ==========================================================================
   // Test case files
   // ==========================================================================

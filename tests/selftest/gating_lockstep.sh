@@ -13,7 +13,7 @@ failed=0
 
 # first_cycle LOG: cycle of the first mismatch that the check printed
 first_cycle() {
-    sed -n 's/^LOCKSTEP FAIL cycle \([0-9]*\) \(port\|gate\) .*/\1/p' "$1" | head -1
+    sed -n 's/^LOCKSTEP FAIL cycle \([0-9]*\) \(port\|gate\|command\) .*/\1/p' "$1" | head -1
 }
 
 # bad_rtl NAME FILE OLD NEW: an RTL copy in which exactly one line changed
@@ -100,6 +100,19 @@ bad_rtl count_term huf_fetch.sv "                      | (reads_out_q != 8'd0)" 
 python3 scripts/gating_lockstep.py --build "$work/count_term" --rtl-dir "$work/count_term/rtl" --open-aligner \
     > "$work/count_term.log" 2>&1
 expect_fault count_term $?
+
+# ============================================================================
+# Command fields that move as the boundary's valid rises
+# ============================================================================
+
+# Both copies carry the fault, so the ports agree and the command-hold
+# assertion must fail on it.
+bad_rtl command_move moguer_huf.sv \
+    "    assign pin_cmd_addr[p]   = cmd_addr[p * ADDR_W +: ADDR_W];" \
+    "    assign pin_cmd_addr[p]   = cmd_addr[p * ADDR_W +: ADDR_W] ^ ADDR_W'(cmd_valid_q);"
+python3 scripts/gating_lockstep.py --build "$work/command_move" --rtl-dir "$work/command_move/rtl" --open-aligner \
+    > "$work/command_move.log" 2>&1
+expect_fault command_move $?
 
 # ============================================================================
 # Bench that leaves one gate of the reference copy gated
