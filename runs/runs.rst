@@ -118,6 +118,28 @@ RL7    08be049     both             release         --        --           --   
 RL8    cdf6b9c     both             release         +34.8     0            +12.7      --        0      release 1.2: partition PASS, ECO top FAIL on mutants alone ('tool:'), package 48 files
 CI5    470935a     both             CI              --        --           --         --        --     pass in 28 min 58 s, clean clone, empty HOME; function step the longest
 CI6    02c1185     both             CI              --        --           --         --        --     pass in 24 min 45 s, partition and ECO function checks after the layout
+H2     33ee7b0     moguer_huf       hold census     --        --           --         --        --     B11: 13,288 hold buffers, 5,136 on the weight set's load
+A1     scratch     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      15,277.8 um2, 3,023 hold buffers; set loaded by a multiplexer
+A2     7b914a3     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      14,928.0 um2, 4,595 hold buffers; set gate below the decoder's
+SL1    7b914a3     moguer_huf       sign-off part   +43.9     0            +5.7       --        --     slack, electrical: PASS on A2
+Q4     scratch     moguer_huf       bench           --        --           --         --        --     aligner queue of 4: 9,119 and 1,112 literals per 1,000 cycles
+Q5     scratch     moguer_huf       bench           --        --           --         --        --     aligner queue of 5: 9,431 and 1,108 literals per 1,000 cycles
+A3     bf9e0c8     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      14,913.9 um2, 3,805 hold buffers, spares; idle 1.30%
+ST8    bf9e0c8     moguer_huf       sign-off        +36.6     0            +11.3      --        0      A3: 28 pass; FAIL frozen (844 pins moved), levels, record; mutants 'tool:'
+A4     scratch     moguer_huf       final, GDS      --        --           --         --        --     pins placed from the interface reference
+A5     scratch     moguer_huf       global route    --        --           --         failed    --     read data pairs north and south: congestion at (164, 195) um
+A6     scratch     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      pairs west and east: 15,207.7 um2; idle 1.22%
+A7     scratch     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      A6 without free registers at the root: 15,232.4 um2
+A8     scratch     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      A6 with A3's spares: 15,293.8 um2, 1,044 leaf buffers
+A9     scratch     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      masked read data: 15,131.5 um2; idle 1.25%, load 104.98 mW
+A10    scratch     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      A9 with free registers at the root: 15,301.6 um2
+A11    scratch     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      A9 with area recovery on extracted wires: no change
+A12    d517f55     moguer_huf       final, GDS      0.0       0.0          0.0        --        0      14,966.4 um2, 4,663 hold buffers, 1,157 spares; idle 1.19%
+SP6    9862329     huf_partition    sign-off        +86.8     0            +10.4      --        0      SIGNOFF PASS, 28 checks; power 96.71 mW on the new top's workload
+ST9    5e1ca1f     moguer_huf       sign-off part   +22.5     0            +10.5      --        --     A12: 23 pass, frozen and goals among them; figures recorded
+FP2    cb5d16c     moguer_huf       proof           --        --           --         --        --     weight pass never waits: PASS in 18 min 34 s on the new decoder
+LS3    6492a77     moguer_huf       lockstep        --        --           --         --        --     3 seeds pass with the command-hold assertion; self-test 7 of 7
+RL9    b739860     both             release         +22.5     0            +10.5      --        0      release 1.3: partition PASS, top FAIL on mutants alone ('tool:'), package 49 files
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -159,6 +181,10 @@ CI6    02c1185     both             CI              --        --           --   
 - ``e1_aligner_eco.rst``: release 1.2's ECO of the aligner's start term on
   layout B11, its sign-off and own checks (runs LS2, E1, E1F and FG1).
 - ``rl8_release.rst``: the release runs of release 1.2 (RL6, RL7 and RL8).
+- ``rl9_release.rst``: the release run of release 1.3.
+- ``a1_area_recovery.rst``: release 1.3's area and hold recovery at the
+  top, from the hold census H2 through trials A1 to A11 to layout A12 and
+  its sign-off runs SP6 and ST9.
 
 Run V1 is the view check on the build that ST3 signed off, read in place; its
 figures and tolerance are in the Chip Integration Notes, section 9. Run V2 is
