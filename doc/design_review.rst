@@ -418,3 +418,223 @@ the following table.
        states that every stream reports, with its error, before
        ``slot_done`` rises.
      - ``errors``, lockstep check of the ECO (error phases)
+
+6 Area recovery
+===============
+
+Release 1.3 lays the top out again for area and hold (Design Specification,
+sections 2.3, 3.5, 7.1, 7.5 and 7.6). The changed sections were reviewed
+before the release's layout was settled, by a reviewer who had no part in
+the change and had only the requirements and those sections. The reviewer
+worked every queue full with ``lit_ready`` low, read data at full rate for
+all sixteen lanes and the weight decoder, a descriptor offered in every
+cycle, a reset of either domain in mid-block and in the cycle of a line's
+arrival or of the weight-set load, scan shift and capture with each gate
+closed, a stream in error, the hold plan at the fast corner and the spare
+gates. The full queues, the descriptor in every cycle, the resets, scan,
+the aligner's start term and the sums of the tables held. The stream command's
+fields, which the release's layout trials then moved from the boundary's
+copies to the scheduler's registers, were reviewed in the same way, by
+another reviewer with the requirements and the changed section 2.3
+(findings 52 to 55). The findings and the changes that followed are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - A line now lands in its queue at the edge that ends the cycle of its
+       valid at the pins, one edge earlier than in release 1.2, so the
+       literal buffer's gate must already be open at that edge. The plan
+       does not show it, and a gate that opens one edge late would write a
+       stale line.
+     - Major
+     - Section 3.5 now gives the argument: the literal buffer's enable
+       takes the scheduler's partition enables, which are set from before
+       a partition's first stream command until its lanes are idle and its
+       boundary quiet for four cycles, and a lane sends lines only while it
+       holds a stream. A term of the line's own valid, which the first
+       RTL of the release added, opened the gate one edge too late to
+       matter and was taken out.
+     - Lockstep check, seeds 1 to 3 (a stale line changes ``lit_data``);
+       ``workload``, ``backpressure``
+   * - 38
+     - A read data register shared by several partitions holds each word
+       for one cycle at every partition's pins, so a partition that took
+       the word later than the edge after its valid would take the next
+       word.
+     - Major
+     - None needed in the RTL: each partition registers every input at
+       its pin at every edge and uses the read data only from those
+       registers with its registered valid. Section 2.3 now states the
+       edges.
+     - ``workload`` (out-of-order IDs at full rate), lockstep check
+   * - 39
+     - The plan claimed that a repair aim of 10 ps leaves sign-off and flat
+       timing above 0 after sign-off adds 8 ps of uncertainty, which would
+       leave -0.3 ps.
+     - Major
+     - The constraints carry the uncertainty, so the flow's slack already
+       counts it, and the aim covers only the difference between the
+       flow's extraction, sign-off's and flat timing. Section 7.5 now says
+       so, with the measured figures.
+     - Sign-off timing (run ST9) and flat timing of layout A12
+   * - 40
+     - The arrival table of section 7.4 is release 1.0's and contradicts
+       the text, so the band's place against the mean cannot be judged.
+     - Moderate
+     - Section 7.4 now gives release 1.3's arrivals at both corners from
+       the hold census.
+     - Hold census of the final layout, both corners
+   * - 41
+     - Letting the north band stand up to 25 ps early helps the read data
+       inputs' hold but costs output hold toward ``m_axi_ar*``, input
+       setup and hold on the band's paths to the middle band, none of
+       which the plan counted.
+     - Moderate
+     - The change is withdrawn: the band keeps release 1.2's window of
+       10 ps. In the trial layouts it stood after the mean anyway and no
+       delay buffer was added either way (runs A2 and A3).
+     - Port skew and slack of the final layout's sign-off
+   * - 42
+     - The new one-cycle paths from the partitions' pins into the queue
+       entries, and from one bus register to several partitions' pins,
+       have no budget.
+     - Moderate
+     - Section 7.5 now gives their worst setup and hold slack from the
+       final layout.
+     - Sign-off timing of the final layout
+   * - 43
+     - The write-ahead pointer's margin rests on two edges that the plan
+       does not state, and with four lines held the pointer equals the
+       head, so "never reaches the head" is false as written.
+     - Moderate
+     - Section 3.5 now states the edges: an entry is freed at the edge that
+       reads it out, and its credit reaches the partition three registers
+       later, so a write never lands on an entry not yet read, and with
+       four lines held the partition has no credit.
+     - ``backpressure`` (``lit_ready`` low with queues full), lockstep check
+   * - 44
+     - A stream in error that writes no final line would leave its block
+       unfinished, the aligner stopped and the gates open.
+     - Moderate
+     - None needed: a lane that stops on an error still produces the rest
+       of its literal count as undefined data (section 3.3, not among the
+       changed sections), so every stream writes its final line and
+       returns its credits.
+     - ``errors``
+   * - 45
+     - The set gate's enable is not named at its pin, and read one way the
+       decoder's gate opens one edge before the load, so the load would be
+       lost with the decoder idle.
+     - Moderate
+     - Section 2.3 now names ``set_load`` (a register on the core gate's
+       branch, ahead of both gates below it) and ``set_load_next``, which
+       both enable registers take, so both gates pass the load edge, in
+       reset and after it.
+     - ``treeless`` and ``workload`` (Treeless blocks rebuilt from the
+       current set), lockstep check
+   * - 46
+     - The unit-area table gains 2,725 cells while 2,650 flip-flops go, and
+       the text explains this only with one gate and one pointer.
+     - Moderate
+     - Section 7.1 now gives the causes: each bit of the current set and of
+       each queue entry takes an inverter ahead of its load, because the
+       flip-flops have only an inverted output and the new sources are of
+       the other polarity.
+     - ``make unit-area``
+   * - 47
+     - The aligner queue's depth is kept without the figure at its own
+       depth, so the loss at smaller depths is not shown against the
+       release's target.
+     - Moderate
+     - Section 7.1 now gives all three depths against release 1.2's
+       throughput, which the release may not give back.
+     - Runs Q4 and Q5, locked bench
+   * - 48
+     - One read data register for all four partitions makes every word
+       change the pins of all four, which the partitions' pin registers
+       pay for in power (found when trial A3's power was measured: the
+       partitions drew 1.45 mW more under load than in release 1.2).
+     - Moderate
+     - A register set for each pair of partitions that face each other
+       across the band took the partitions back to within 0.12 mW each of
+       release 1.2 but cost about 300 um2 (trial A6), a pairing north and
+       south failed global routing (A5), and a mask at each partition's
+       pins cost area and more load power (A9), so the single register
+       stays, and its power is counted in the partitions' sign-off power
+       and in the idle-power check's load figure (run record A1).
+     - Sign-off power and idle-power check of layout A12
+   * - 49
+     - The spare groups hold no buffer or delay cell, so a metal-only
+       change that needs hold delay cannot be closed; the tie cells' load
+       and the bases of the shares are not given; the north band's groups
+       would have to stand inside its fence.
+     - Moderate
+     - Each group now holds a BUFx2 and an HB1 delay cell as well.
+       Section 7.6 gives each tie cell's 24 inputs, the bases of the
+       shares, and that the north band's groups join its fence. Spare
+       flip-flops stay out, for the reason that section 7.6 gives.
+     - ``make spare-check`` on the final layout
+   * - 50
+     - Several figures were wrong: 3,072 for the boundary copies (3,172),
+       about 100 command registers a partition (120), the release 1.2
+       column of the branch table (release 1.0's counts), three BUFx2 a bit
+       (2.5), 56 SRAMs at three lanes (54), and 32,000 against 64,000
+       planned cells without their bases.
+     - Minor
+     - Each figure is corrected in sections 2.3, 7.1 and 7.5.
+     - Reading of the corrected sections
+   * - 51
+     - Sections 2.3 and 7.4 still give release 1.2's figures for the
+       aligner's start term and the core gate, and the list of what is
+       clocked when idle leaves out the partition trunk and the register
+       file's tree.
+     - Minor
+     - Section 7.4 now gives release 1.3's figures, and section 2.3's
+       list of idle clocks is completed.
+     - Sign-off timing and idle-power check of the final layout
+   * - 52
+     - Nothing shows that the scheduler's command registers cannot load at
+       the edge after the valid, which the partition's capture one edge
+       later now needs; the count of four steps was given without its
+       edges, and without whether every kind of command passes them.
+     - Major
+     - Section 2.3 now states the rule that no field loads at F+1, and
+       that every command leaves the idle state no earlier than F+1 and
+       passes the same four steps to F+5. The lockstep check now asserts
+       at every command that the fields stand still as the boundary's
+       valid rises.
+     - Lockstep check, seeds 1 to 3 (command-hold assertion), and its
+       self-test, which plants fields that move at that edge
+   * - 53
+     - The partitions' command pins now show every scheduler load, not
+       only their own commands, so a lane that read them outside its
+       valid would see other values than in release 1.2.
+     - Major
+     - None needed: a lane takes the fields only in the cycle of its
+       registered valid, and the arriving term takes the lane field only
+       with the valid pin. Section 2.3 now says so, and that the pins'
+       toggling grows.
+     - ``workload``, ``order`` (commands for every slot back to back)
+   * - 54
+     - The one-cycle path from one scheduler register to four partitions'
+       pins has no budget, and the text does not say whether it is timed
+       as one cycle.
+     - Moderate
+     - Section 2.3 now states that it is timed as one cycle without an
+       exception, with its slack in layout A12.
+     - Sign-off timing (run ST9), section 7.5's table
+   * - 55
+     - The core branch loses 287 registers, three more than the 284
+       command copies.
+     - Minor
+     - Section 2.3 now counts the three copies of the table write's valid
+       that one register replaces.
+     - Reading of section 2.3

@@ -100,7 +100,7 @@ R+3     Core-gated registers, the unit gate-enable registers among
         partition ``rst_n`` pin register low, partition gate forced open
 R+4     Unit-gated top registers in reset through their open gates;
         partition fan-out and lane gate-enable registers forced
-R+5     Registers below the table builder's set gate in reset
+R+5     Registers below the weight decoder's set gate in reset
 R+6     Every partition register in its reset state
 ======  =============================================================
 
@@ -139,44 +139,106 @@ boundary's bus gates and the output aligner's start term below.
 
 The core gate ``u_core_gate`` stands at the root of the top's tree and
 drives every register of the top but the free ones listed below. The unit
-gates of the weight decoder, table builder (with its set gate), literal
-buffers and output aligner stand below it, inside their units, with the
-enables of release 1.0. Each unit's enable register is now clocked by the
-core gate, which is open whenever a unit gate is. The branches are listed in
-the following table, with register counts from the netlist of release 1.0.
+gates of the weight decoder, table builder, literal buffers and output
+aligner stand below it, inside their units, with the enables of release 1.0.
+Each unit's enable register is clocked by the core gate, which is open
+whenever a unit gate is. The branches are listed in the following table,
+with register counts from the netlist of release 1.3 and, where they differ,
+of release 1.2.
 
-=======================================  ==============  =========
-Branch                                   Gate            Registers
-=======================================  ==============  =========
-Descriptor queue past its port stage,    Core            4,358
+=======================================  ==============  =========  ===========
+Branch                                   Gate            Registers  Release 1.2
+=======================================  ==============  =========  ===========
+Descriptor queue past its port stage,    Core            4,089      4,376
 scheduler, fetcher, boundary registers
 but the wide buses
-Boundary wide buses, 12 groups           Core, bus       3,172
-Weight decoder                           Core, unit      4,545
-Table builder                            Core, unit      3,023
-Literal buffers and their eight SRAMs    Core, unit      4,706
-Output aligner                           Core, unit      2,353
-Free registers                           None            157
-Register file                            ``reg_clk``     125
-=======================================  ==============  =========
+Boundary wide buses                      Core, bus       525        3,172
+Weight decoder                           Core, unit      4,540      4,540
+Current weight set                       Core, unit,     2,048      2,048
+                                         set
+Table builder                            Core, unit      970        970
+Literal buffers and their eight SRAMs    Core, unit      4,702      4,702
+Output aligner                           Core, unit      2,349      2,349
+Free registers                           None            157        157
+Register file                            ``reg_clk``     125        125
+All                                                      19,505     22,439
+=======================================  ==============  =========  ===========
 
-Below the core gate, each partition's boundary has three more gates, one for
-each of its wide buses: the table write (266 registers), the read data
-(259) and the literal line (268). Each is enabled by its bus's valid, which
-is a register output (for the read data, a decode of the fetcher's valid
-and ID registers) that stays stable through the cycle whose closing edge
-loads the bus, so the registers behind these gates have no load enable and
-take an edge only when a word arrives. They have no reset, keep their last
-word through a reset as in release 1.0, and are read only in the cycle
-after their valid, so with these gates held open they would load in every
-cycle and change no port. The enables are held to the clock-gate setup and
-hold checks of the sign-off timing. Under load each bus carries a word
-in a small share of the cycles, and these 3,172 registers otherwise
-toggled their clock pins in every cycle. The command and request
-registers, about 100 a partition, keep their load enables.
+A unit's gate-enable register stands on the core gate's branch, so the
+branches' counts differ from the units' flip-flop counts of section 7.1.
+In release 1.2 the current weight set stood under the table builder's set
+gate.
+
+The boundary's wide buses toward the partitions have one register set each
+below the core gate, shared by the four partitions: the table write (266
+registers), which goes to all four at once, and the read data (259). A
+partition takes every input into a register at its pin at every edge and
+uses the read data only from those registers, in the cycle in which its
+registered valid is set. A word for partition 2 that loads at edge E
+together with partition 2's valid is taken by partition 2 at edge E+1, the
+next word may load at E+1, and the word that stands at partition 3's pins
+from E to E+1 is taken there without its valid and so changes nothing. Each
+word does toggle the pin registers of all four partitions, where release
+1.2's copies toggled only those of its own partition. Each gate is enabled by its bus's valid, which is a register
+output (for the read data, a decode of the fetcher's valid and ID registers)
+that stays stable through the cycle whose closing edge loads the bus, so
+the registers behind these gates have no load enable and take an edge only
+when a word arrives. They have no reset, keep their last word through a
+reset as in release 1.0, and are read only in the cycle after their valid,
+so with these gates held open they would load in every cycle and change no
+port. The enables are held to the clock-gate setup and hold checks of the
+sign-off timing. Release 1.2 had a copy of the table write and of the read
+data for each partition, and a copy of each partition's literal line (268
+registers a partition) on the way in, 3,172 registers under twelve gates.
+The literal line is now written from the partition's pins straight into
+the literal buffer's queue (section 3.5).
+
+The stream command's fields (lane, address, size, literal count and error,
+71 bits) go to the partition's pins from the scheduler's own command
+registers, where release 1.2 copied them into a boundary register set for
+each partition (284 registers) at the edge after the scheduler's valid. The
+scheduler loads its address, size and count registers at the end of its
+last calculation step, at or before the edge F that raises its valid, and
+its lane and error registers at F. The boundary's valid register rises at
+F+1, and the partition takes its pins into registers at F+2, so none of the
+71 bits may load at F+1. Every command, of a four-stream or single-stream
+block, with a stream in error or not, leaves the scheduler's idle state no
+earlier than F+1 and passes the same four calculation steps, which end at
+F+5, so the next load comes at F+5 at the earliest and the partition takes
+the same values as from release 1.2's copies. The lockstep check asserts
+this at every command. A lane takes the fields only in the cycle of its
+registered valid, and the lane's command-arriving term, formed at the pins,
+takes the lane field only with the valid pin. The fields of all four
+commands change at the pins of their partitions whenever the scheduler
+loads a block's commands, where release 1.2's copies changed only with a
+command for their own partition. The path from the scheduler's registers
+to the partitions' pins is timed as one cycle, without an exception, and
+keeps 102.7 ps of setup slack at the slow corner in layout A12 (section
+7.5). The core branch loses these 284 registers and three copies of the
+table write's valid. The valid and credit registers of the boundary, and
+the request registers from the partition (38 a partition), stay as in
+release 1.2.
+
+The current weight set's sorted symbols (2,048 registers) stand beside the
+weight decoder's staging copy, below a set gate whose clock is the weight
+decoder's gated clock. In release 1.2 they stood in the table builder under
+a set gate of their own beside the builder's unit gate, so the single load
+from the staging copy ran between two branches that share only the core
+gate's tree, and 5,136 hold buffers (run H2) filled those paths. The set
+gate's enable is the builder's ``set_load`` register, which stands on the
+core gate's branch, ahead of both gates below it. Its next-state term,
+``set_load_next``, is true while the builder's reset or its hold count of 4
+cycles after reset lasts, and in the builder's last setup step. The weight
+decoder's enable register takes ``set_load_next`` as one more term, so at
+the edge that ends a cycle of ``set_load_next`` both enable registers are
+set, and at the next edge, the load edge L, both gates pass the clock and
+the current set loads from the staging copy, whatever the decoder is doing.
+``set_load`` falls at L, when the builder's own gate enable keeps the core
+gate open. The load edges are those of release 1.2, in reset and after it.
 
 The output aligner's gate is the one unit gate whose enable has a second
-term since release 1.2. Its enable register alone rises one cycle after the
+term, which release 1.2 added by ECO and release 1.3 holds in its RTL. Its
+enable register alone rises one cycle after the
 aligner's busy terms, so in release 1.1 a block that waited for its slot with
 the gate closed started one edge later than with the gate held open (Design
 Review, finding 25). The aligner's start term (section 3.6), which is true in
@@ -463,6 +525,28 @@ drain safe.
    reading slot j's previous block, has not yet read that line, and that
    block's stream k has more than x lines.
 
+Each partition's lines wait in a queue of ``LW_CREDITS`` (4) entries at
+the top, one per credit of the partition's literal bus. A line that stands
+at the partition's pins in cycle c is written into its entry at edge E(c),
+which ends cycle c, and the boundary's valid register counts it at E(c+1),
+the edge at which release 1.2 wrote it from a boundary copy of the line.
+The queue's head, its arbitration and the credit returns therefore keep
+release 1.2's cycles. The write pointer moves with each write and so runs
+up to one entry ahead of the count. An entry is freed at the edge that
+reads it out, and its credit reaches the partition through the literal
+buffer's credit register, the boundary's credit register and the
+partition's pin register, so the partition's next line stands at its pins
+three cycles after that edge at the earliest. A write therefore never lands
+on an entry that has not been read out, and with four lines written and not
+read the partition holds no credit and writes nothing.
+
+The write at E(c) needs the literal buffer's gate open at that edge. Its
+enable register takes the scheduler's partition enables, which are set from
+before a stream command is issued to a partition until its lanes report
+idle and nothing has crossed its boundary for four cycles (section 3.3). A
+lane sends lines only while it holds a stream, so the enable register is
+set in cycle c-1 and the gate passes E(c).
+
 A held write therefore waits only for the aligner, which waits only for
 ``lit_ready``, so a held write on a partition's shared literal bus cannot
 deadlock against the in-order output. The aligner reads each finished block in
@@ -693,14 +777,106 @@ Total                    242,416          300,894               72
 =======================  ===============  ====================  =====
 
 Three lanes would remove about 8,000 cells a partition and 16 SRAMs in all
-(about 270,000 instances and 56 SRAMs), and five would add as much (about
+(about 270,000 instances and 54 SRAMs), and five would add as much (about
 333,000 and 90). Four lanes come nearest the planned 272,000 cells and 72
 SRAMs taken together, keep the SRAM count exact, and keep the floorplan that
 the plan draws for three and four lanes, so ``LANES`` stays at 4. The top's
-own logic is larger than the planned 32,000 cells, mainly because of the
-partition boundary registers (11,400 cells), the FIFOs (about 23,000) and
-the weight decoder (18,000); it stays within the 96,000 cells that the
-specification's planned size of 64,000 allows at synthesis.
+own logic is larger than the planned 32,000 cells as placed, mainly because
+of the partition boundary registers (11,400 cells), the FIFOs (about 23,000)
+and the weight decoder (18,000); it stays within the 96,000 synthesized
+cells that the sign-off limits allow with their size of 64,000.
+
+Release 1.3 sized the top's own logic against its need. The plan gives the
+top 32,000 cells as placed in all and no share by unit. The synthesized
+cells, flip-flops and cell area of each unit, from a synthesis that keeps the
+units' hierarchy and equals the flat synthesis in its totals (``make
+unit-area``), are given in the following table for release 1.2 and release
+1.3. Memories are not counted; the eight literal-buffer SRAMs take
+==========================  =========  ======  ========  =========  ======  ========
+Unit                        Cells 1.2  FF 1.2  um2 1.2   Cells 1.3  FF 1.3  um2 1.3
+==========================  =========  ======  ========  =========  ======  ========
+``huf_desc_queue``          2,975      1,022   484.1     2,825      1,022   483.3
+``huf_scheduler``           5,082      1,431   810.4     5,157      1,431   815.3
+``huf_fetch``               4,737      1,560   745.1     4,588      1,560   742.4
+``huf_weight_dec``          16,134     4,545   2,436.9   20,171     6,593   3,122.7
+``huf_table_build``         8,775      3,023   1,542.6   6,805      975     946.5
+``huf_litbuf``              15,325     4,706   2,872.8   19,560     4,706   2,935.1
+``huf_out_align``           9,435      2,353   1,480.7   9,680      2,353   1,484.2
+``huf_regs``                380        125     62.3      395        125     62.7
+Boundary and top registers  7,748      3,674   1,296.3   2,378      740     310.3
+Between units               2,774      0       130.2     954        0       51.7
+Total                       73,365     22,439  11,861.3  72,513     19,505  10,954.4
+==========================  =========  ======  ========  =========  ======  ========
+
+The register arrays of 128 flip-flops or more that release 1.3 keeps are
+listed in the following table, with what sets each depth. Every other
+register of the top is a pipeline or state register of one word.
+
+==============================  ============  ===========  =====  ==========================================
+Array                           Unit          Width x      Flops  Depth set by
+                                              depth
+==============================  ============  ===========  =====  ==========================================
+Literal line queues, four       litbuf        268 x 4      4,288  The partition's 4 literal-bus credits;
+                                                                  each line in flight needs an entry
+Current weight set              weight dec.   8 x 256      2,048  One symbol for each sorted position,
+                                                                  kept for Treeless blocks (section 3.2)
+Staging weight set              weight dec.   8 x 256      2,048  The decoder runs one Compressed block
+                                                                  ahead of the builder (section 3.1)
+Tree description store          weight dec.   8 x 128      1,024  The longest description, read backward
+FSE decode table                weight dec.   13 x 64      832    Accuracy log 6
+Aligner line queue              aligner       264 x 6      1,584  The buffer's read latency of 3 cycles;
+                                                                  at 5 entries the workload gave
+                                                                  9,431 literals per 1,000 cycles and at
+                                                                  4 gave 9,119 (runs Q5 and Q4)
+Fetch request queues, four      fetch         37 x 4       592    The partition's 4 request credits
+Address queue                   fetch         41 x 4       164    The north band's 4 address slots
+Read data stages                fetch         256 x 2      512    Port capture in the north band and the
+                                                                  190 um crossing to the middle band
+Descriptor queue                desc. queue   140 x 4      560    The queue of four of the Interface
+                                                                  Specification
+Descriptor port and parse       desc. queue   128 x 2      256    Port stage on the free clock, and the
+                                                                  field checks
+Blocks waiting for their build  scheduler     141 x 2      282    The weight decoder runs one block ahead
+Order queue                     scheduler     19 x 8       152    Dispatch runs ahead of the output by more
+                                                                  blocks than the slots hold
+Boundary buses                  top           266, 259     525    One table-write and one read-data set
+                                                                  for the four partitions
+Boundary requests, four         top           38 x 1       152    Each partition has its own request
+==============================  ============  ===========  =====  ==========================================
+
+Unit by unit, release 1.3 changes four things and keeps the rest.
+
+- The boundary kept a copy of the table write and of the read data for each
+  partition, and a copy of each partition's literal line on the way in
+  (3,172 flip-flops). One table-write and one read-data register set now
+  serve the four partitions' pins, and the literal line is written from the
+  partition's pins into the literal buffer's queue (sections 2.3 and 3.5),
+  with the cycles of release 1.2.
+- The boundary's copies of the stream command's fields (284 flip-flops)
+  go, and the scheduler's own command registers drive the partitions'
+  pins (section 2.3).
+- The current weight set moves from the table builder to the weight decoder,
+  beside the staging set, under a set gate below the decoder's gate, so its
+  load no longer needs hold buffers (section 2.3). Both sets stay, because
+  the decoder runs a block ahead while Treeless blocks still need the
+  current set.
+- The aligner's line queue was tried at 5 and 4 entries and kept at 6.
+  Release 1.3 may give back no throughput against release 1.2 (9,582 and
+  1,116 literals per 1,000 cycles in the workload and the tiny case), and
+  6 entries give exactly those figures, 5 give 9,431 and 1,108, and 4 give
+  9,119 and 1,112. The queues whose depth the
+  partition's credits set (literal lines and fetch requests) cannot shrink
+  while the partition stays as released, and the descriptor queue's depth is
+  part of the Interface Specification.
+
+The cells fall by 852 and the cell area by 906.9 um2, while 2,934
+flip-flops go. Each bit of the current set takes an inverter from the
+staging copy's output, and each bit of a queue entry one from the
+partition's pin, because the flip-flops have only an inverted output and
+the new sources come in the other polarity; release 1.2's copies fed the
+same loads from inverted outputs. These inverters add about 4,100 cells
+and 180 um2. The layout's figures are given in section 7.5 and in the
+Release Notes.
 
 7.2 Partition
 -------------
@@ -775,18 +951,27 @@ the width and spacing. Buffers ahead of the top's tree, where their delay is
 common to all of the top's registers, then bring the top's registers and
 the partitions' registers to the same mean arrival. The balance aims at the
 extracted layout, which reads the top's tree about 45 ps earlier than the
-placement estimate at the slow corner. The arrivals of the final layout are
-given in the following table (run B7, extracted, mean of early and late).
+placement estimate at the slow corner. The arrivals of release 1.3's
+layout (run A12, extracted, midway between early and late, from ``make
+hold-census`` at each corner) are given in the following table as mean and
+spread.
 
-==================================  ===========  ===========
-Group                               Slow (ps)    Fast (ps)
-==================================  ===========  ===========
-``clk`` registers of the top        547          329
-Partition clock pins                208          142
-Partitions' registers (pin + view)  552          341
-``reg_clk`` registers               554          322
-North band registers                564          342
-==================================  ===========  ===========
+==================================  ==================  ==================
+Group                               Slow (ps)           Fast (ps)
+==================================  ==================  ==================
+``clk`` registers of the top        562.5 (538 to 584)  340.1 (327 to 356)
+Free registers                      559.0 (556 to 569)  329.2 (327 to 338)
+North band registers                565.6 (551 to 584)  346.8 (338 to 356)
+Partition clock pins                207.6               140.8
+Partitions' registers (pin + view)  554.0               341.2
+``reg_clk`` registers               589.0               341.8
+SRAM clock pins                     563.5               344.9
+==================================  ==================  ==================
+
+The ``reg_clk`` registers stand 26.5 ps after the ``clk`` mean at the slow
+corner, against the 10 ps that the root's delay buffers aim at on the
+estimate, and 1.6 ps after it at the fast corner; sign-off times the paths
+between the two trees as they stand (section 7.5).
 
 The north band is a fence for the read data and address registers, which
 keeps the tree's buffers out of it. A leaf buffer whose registers all stand
@@ -802,18 +987,21 @@ register and buffers that drive its enable pin, places them in the row of
 the port and locks them before the tree is built. The tree builder then
 makes the tree of the free registers and, below the gate, the core tree,
 in which the unit gates stand inside their units as in release 1.0. While
-no block is in flight only the free tree, 157 registers, and the gate's
-clock pin are clocked. In the final layout of run B11 at the slow corner,
-the core gate's clock pin is reached 89.5 ps after the port, the top's
-``clk`` registers 552.6 to 622.3 ps after it (mean 597.8 ps), and the
-enable register stands 0.7 um from its gate. The bus gates of section 2.3
-are placed by the tree builder near their registers, and their clock pins
-are reached 437.5 to 497.1 ps after the port. In release 1.2's layout (run
-E1) the output aligner's gate is reached 282.0 ps after the port at the slow
-corner, and the path of its start term, launched by the aligner's registers
-at about 593 ps, keeps 91.4 ps of setup slack at the slow corner and 246.6
-ps of hold slack at the fast corner in the sign-off timing. The arrival table below is
-that of release 1.0.
+no block is in flight only the free tree and its 157 registers, the core
+gate's clock pin, the partition trunk and the partitions' trees up to their
+gates, and ``reg_clk``'s tree and the register file are clocked. In release 1.3's layout (run A12) at the slow
+corner, the core gate's clock pin is reached 34.8 ps after the port, the
+top's ``clk`` registers 537.6 to 584.2 ps after it (mean 562.5 ps), and the
+enable register stands 0.7 um from its gate, whose enable keeps 172.0 ps of
+setup slack. The partitions' reset and enable pin registers and the core
+enable's hold registers stand beside the gate, so that the free tree needs
+no branch across the die for single registers. The bus gates of section
+2.3 are placed by the tree builder near their registers. The output
+aligner's gate is reached 329.5 ps after the port at the slow corner, and
+the path of its start term keeps 99.8 ps of setup slack at the slow corner
+and 236.7 ps of hold slack at the fast corner, in the flow's timing of the
+extracted layout. In release 1.2's layout (run E1) these were 91.4 and
+246.6 ps.
 
 The north band's leaves are moved into the band after the tree is built.
 With the gate at the root they came out up to 50 ps early against the mean
@@ -829,6 +1017,122 @@ Each of the top's scan chains is ordered again once the tree is built. A
 chain keeps its flops, but takes them leaf by leaf, in the order in which it
 first reached each leaf, so that most hops share a leaf buffer and need no
 hold delay. A hop longer than 20 um gets a buffer beside its launching flop.
+
+7.5 Hold
+--------
+
+Hold binds at the fast corner. The derates of 5% early and late act on the
+whole insertion delay of about 330 ps there, and only the part of the tree
+that launch and capture share is credited back, so a direct path between
+registers whose clocks part at the root misses hold by some 20 ps before
+repair, and a port path, which launches at the reference pin's early arrival
+and earns no credit, by 26 to 40 ps (run H1). Each hold buffer of release
+1.2 gave about 14.5 ps. Release 1.2's top held 13,288 hold buffers (run H2),
+of which 5,136 served the load of the current weight set from the staging
+set, 3,449 the scan chains, 2,300 the input ports and 1,343 the partitions'
+outputs. The plan of release 1.3 is as follows.
+
+- Copies between branches: the current weight set's load now runs inside
+  the weight decoder's branch (section 2.3). It still takes about one delay
+  cell a bit, since the set gate adds a level below the decoder's gate, but
+  no longer two or three BUFx2. The boundary's table-write and read-data
+  registers stand under bus gates below the core gate as in release 1.2.
+- Scan chains: each chain is stitched by place and then taken leaf by leaf
+  (section 7.4), so that only hops between leaves need delay. The chains
+  stay within their vertical strips, which keeps each hop short.
+- Input ports: their budgets count from the mean and are not changed, so
+  the port paths keep their delay cells. The read data registers of the
+  north band stay within 10 ps of the mean as in release 1.2.
+- Repair: the extracted repair aims at 10 ps of hold slack, against 20 ps in
+  release 1.2, whose served ends kept 37 to 43 ps (run H1). The constraints
+  carry the 8 ps of hold uncertainty, so both the flow's slack and the
+  sign-off slack count it, and the 10 ps are kept against the difference
+  between the flow's extraction and sign-off's, and against flat timing
+  with the partitions, which read hold 2.3 ps worse than the top alone in
+  release 1.2 (run RL8). Hold repair takes the kit's delay cells HB1 to
+  HB4, which the flow bars elsewhere with the other ``xp`` cells; HB1 gives
+  about 13 ps in 0.058 um2, against 15 ps in 0.073 um2 for a BUFx2.
+
+The hold buffers of release 1.2 (run H2) and of release 1.3's layout
+(run A12), counted by ``make hold-census`` at the fast corner in function
+mode, are given by class in the following table. Most of release 1.3's are
+HB1 cells.
+
+================  ===========  ===========
+Class             Release 1.2  Release 1.3
+================  ===========  ===========
+AXI read data in  1,561        520
+AXI other in      24           14
+Descriptors in    566          256
+Literal ready in  4            7
+AXI4-Lite in      128          37
+Resets in         5            3
+Scan ports        17           4
+Partition out     1,343        636
+reg_clk to clk    8            6
+clk to reg_clk    130          136
+clk internal      5,755        1,999
+SRAM              298          315
+Scan chain        3,449        730
+All               13,288       4,663
+================  ===========  ===========
+
+The one-cycle boundary paths that release 1.3 adds keep, in the flow's
+timing of the extracted layout (run A12), the worst slacks of the following
+table, in ps.
+
+=========================================  ==========  =========
+Endpoints                                  Setup slow  Hold fast
+=========================================  ==========  =========
+Literal line queue entries (4,288)         +87.2       +42.0
+Partitions' read data pins (1,024)         +55.5       +62.4
+Partitions' table-write data pins (1,024)  +16.4       +60.6
+Partitions' command address pins (160)     +102.7      +62.8
+=========================================  ==========  =========
+
+The sign-off timing of layout A12 (run ST9) gives +10.5 ps of hold slack
+at the fast corner and +22.5 ps of setup slack at the slow one, with the
+uncertainty counted, and flat timing with the partitions +10.4 ps of hold
+and +12.3 ps of setup.
+
+7.6 Spare gates
+---------------
+
+The top carries spare gates so that its next functional change can be made
+in the metal layers alone. The placement stage puts one group of gates in
+each cell of a 27 um grid over the middle band and the north band, in the
+row stretch nearest the cell's centre that keeps 4 um from the SRAMs and
+the partitions, and a group that stands in the north band joins the band's
+fence. A cell that hard blocks cover gets no group. Each group's inputs are
+tied low by a tie cell of its own, which so drives 24 inputs (no fanout
+limit applies to it), its outputs are left open, and the group's cells and
+net are marked so that no repair removes or changes them. Release 1.2's
+functional change took about ten NAND2, NOR2, inverter and AOI22 gates, so
+each group holds such a cone, with a buffer and a delay cell for a hold
+repair in the metal layers, and every register of the two bands has a group
+within 30 um. A cone outside the group's mix takes gates from the next
+group, 27 um away. Spare flip-flops are left out, because the tree builder
+refuses a register that may not be changed, and a flip-flop off the clock
+would be an unclocked register, so a change that needs a new register still
+needs the base layers. The spares of release 1.3's layout (run A12, ``make
+spare-check``) are listed in the following table.
+
+===================  ======  =======  ===========  ==========
+Cell                 Group   Groups   Cells        Area (um2)
+===================  ======  =======  ===========  ==========
+``NAND2x1``          3       89       267          23.4
+``NOR2x1``           3       89       267          23.4
+``INVx1``            2       89       178          7.8
+``AOI22x1``          2       89       178          25.9
+``BUFx2``            1       89       89           6.5
+``HB1xp67``          1       89       89           5.2
+``TIELOx1``          1       89       89           3.9
+All                  13      89       1,157        96.0
+===================  ======  =======  ===========  ==========
+
+The spares take 0.64% of the top's cell area of 14,966.4 um2, which counts
+no taps, and 1.0% of the layout's 115,990 cells and taps. The farthest
+register of the two bands stands 23.5 um from a group.
 
 8 Verification
 ==============
@@ -875,10 +1179,10 @@ Reset check            No control output of either level is unknown in any
                        cycle after reset, in four-state simulation of the
                        RTL and of the final netlists
 Gating lockstep        The top's RTL and a copy of it with every clock gate
-                       but the output aligner's held open show the same
-                       values at every port in every cycle after reset,
-                       under the same stimulus. On release 1.2's patched
-                       RTL the aligner's gate is held open too
+                       held open show the same values at every port in
+                       every cycle after reset, under the same stimulus,
+                       and each stream command's fields stand still at the
+                       partition's pins as the boundary's valid rises
 Gate enable cone       The RTL's fan-out from the fetcher's count of
                        outstanding reads ends in the core gate's enable
                        registers and enable pin, and reaches no port
@@ -905,7 +1209,13 @@ later RTL change needs a reason from a report, a review finding or a failing
 test, recorded with the change.
 
 Release 1.1's RTL (commit 653fbd1) is frozen with its layout. Release 1.2
-changes it only by the patch ``eco/aligner_start.patch`` (finding 25 of the
-Design Review), which the build applies to a copy, and its top is made by
-ECO on release 1.1's routed database. The own checks of the table above
-run on both, with the patched copy where a check reads RTL.
+changed it only by a patch (finding 25 of the Design Review), which its
+build applied to a copy, and its top was made by ECO on release 1.1's routed
+database (commit cdf6b9c).
+
+Release 1.3 takes the top's RTL out of the freeze for area recovery, with
+the locked testbench and cases unchanged. Its RTL holds release 1.2's patch,
+and changes the boundary's bus registers, the literal buffer's queues and
+the place of the current weight set (sections 2.3, 3.5 and 7.1, and
+findings 37 to 55 of the Design Review). The partition's RTL, constraints,
+flow and layout stay those of release 1.0.
