@@ -59,6 +59,33 @@ setup +34.8 ps and hold +12.7 ps at the top, 9,582 literals per 1,000
 cycles and 485.32 mW on the workload, and they are listed with the others
 in the Release Notes, section 6.1.
 
+Release 1.3 lays the top out again for area (Release Notes, section 7).
+For chip integration the following holds.
+
+- The ports, pin shapes, pin order and outline are release 1.2's, which
+  the sign-off command's frozen check shows against a reference derived
+  from release 1.2's final top, and the partitions, SRAMs and supply pins
+  stand where they did, so the abstract's pins and the floorplan's slot
+  are unchanged.
+- The timing views, netlist, SPEF, GDS and abstract are new and must be
+  taken again. The clock insertion and balance moved: at the slow corner
+  ``clk`` reaches the top's registers 498.1 to 614.5 ps after the pin
+  (mean 555.6 ps), and ``reg_clk``'s 550.9 to 622.0 ps (mean 586.4 ps),
+  so ``reg_clk`` may arrive 101.4 ps before to 89.6 ps after ``clk`` at the
+  pins (view check of the release build, ``view_check_clocks.rst``). The
+  slow view's hold arcs of ``m_axi_arready`` and ``m_axi_rvalid`` are 5.4
+  and 6.4 ps above the level's own timing, which asks more hold of the
+  integration than the layout needs (section 9).
+- The top holds 89 groups of spare gates (three NAND2, three NOR2, two
+  inverters, two AOI22, a BUFx2 and an HB1 delay cell, inputs tied low) on
+  a 27 um grid over the middle and north bands, for a metal-only change.
+  They draw leakage only.
+- The top's chains 40 to 52 now hold 1,490 or 1,491 flops each, 19,380 in
+  all, and its ``scan_en`` tree reaches 19,513 enable pins by 3,174.9 ps at
+  the slow corner, so scan enable must settle 2.85 ns before the next
+  clock edge there; the other figures of sections 2 to 8 are release
+  1.1's, measured in RL3, unless a row names release 1.3.
+
 Sign-off figures are those of the runs' sign-off reports, and the figures
 that the sign-off runs do not record were measured on each build by the
 view check (section 9), which ``make view-check`` runs and the release

@@ -287,3 +287,114 @@ equal release 1.1's byte for byte. In RL8 the partition's GDS had SHA-256
 ``1b4d2026443d7775...`` (release 1.0), the base top's
 ``003b8fc598c71696...`` (release 1.1) and the ECO's top
 ``753057acd9e20fda...`` (run E1).
+
+7 Release 1.3
+=============
+
+Release 1.3 recovers area at the top and takes its hold buffers away at
+their cause, on a new layout of the top inside release 1.2's chip
+interface. The partition, its RTL, constraints, flow and GDS are release
+1.0's, byte for byte. The function, ports, registers, error behaviour,
+idle gating and throughput are release 1.2's, and the locked testbench
+passes unchanged with release 1.2's cycles.
+
+The changes are as follows (Design Specification, sections 2.3, 3.5, 7.1,
+7.5 and 7.6; review of the change in the Design Review, section 6; runs in
+run record A1).
+
+- ``rtl/`` holds release 1.2's aligner start term, which release 1.2 added
+  by ECO. The ECO stage's scripts stay for a next change, and ``make`` and
+  ``make release`` build the base alone.
+- One table-write and one read-data register set serve the four
+  partitions' pins, literal lines are written from the partitions' pins
+  straight into the literal buffer's queues, and the scheduler's command
+  registers drive the command pins, so the boundary's 3,456 registers of
+  these buses and fields become 525.
+- The current weight set stands beside the weight decoder's staging set
+  under a set gate below the decoder's gate, so its 2,048-bit load runs
+  inside one branch of the tree.
+- Hold repair takes the kit's delay cells and aims at 10 ps on extracted
+  wires in place of 20.
+- The partitions' reset and enable pin registers and the core enable's
+  hold stand beside the root gate, off the free tree's far branches.
+- 89 groups of spare gates (1,157 cells) stand on a 27 um grid over the
+  middle and north bands for a metal-only change.
+- The floorplan places every signal pin where release 1.2's final top has
+  it, from a reference that ``scripts/frame_reference.py`` derived from
+  release 1.2's final DEF, and the top's sign-off configuration holds the
+  ports, pin shapes, pin order and outline to it with its frozen check.
+
+Release 1.3 is commit b739860. Its package was made from a clean checkout
+of that commit by ``make release`` in run RL9 (86 minutes on eight
+threads, a build of 15 GB), which rebuilt layout A12 byte for byte. The
+later commits change records and documents, the lockstep check's bench and
+self-test (an assertion that the command fields stand still, finding 52)
+and the wording of ``signoff/pending``, which ``make release`` builds the
+same layouts from.
+
+7.1 Figures before and after
+----------------------------
+
+Release 1.2's figures come from release run RL8 and run H2, and release
+1.3's from layout A12 (commit d517f55), its sign-off run ST9 and release
+run RL9. They are compared in the following table.
+
+=======================================  ===================  =========================
+Figure                                   Release 1.2          Release 1.3
+=======================================  ===================  =========================
+Top cell area (cell_area_um2)            16,764.4 um2         14,966.4 um2
+Hold buffers, top                        13,288 (H2)          4,663 (A12)
+Top cells synthesized                    73,365               72,513
+Top instances as placed                  109,849              101,243
+Whole block as placed                    about 299,100        about 290,500
+Top registers                            22,439               19,505
+Spare gates                              none                 89 groups, 1,157 cells
+Literals per 1,000 cycles, workload      9,582                9,582
+Literals per 1,000 cycles, tiny case     1,116                1,116
+Setup WNS, top, slow                     +34.8 ps             +22.5 ps
+Hold WNS, top, fast                      +12.7 ps             +10.5 ps
+Flat timing, setup / hold                +21.2 / +10.4 ps     +12.3 / +10.4 ps
+Sign-off workload power, top             485.32 mW            484.80 mW
+Partition's power on the workload        96.29 mW             96.71 mW
+Idle standard-cell power, share of load  1.26%                1.19%
+Idle / full-load standard-cell power     1.320 / 104.534 mW   1.244 / 104.898 mW
+Static drop, top                         1.768%               1.776%
+Clock-pin slew, typical                  38.1 ps              29.2 ps
+Port skew                                31.7 ps              29.7 ps
+SLVT share, top's cells                  5.3%                 4.5%
+Equivalence points, top                  5,030                5,000
+Mutants, top, all / control              24 of 30 / 18 of 20  24 of 30 / 18 of 20 (ST8)
+Top GDS, SHA-256                         753057acd9e20fda...  4d7ef9ddf0484aa4...
+=======================================  ===================  =========================
+
+7.2 Status
+----------
+
+Release 1.3 is not signed off at the top, for the reason that releases
+1.1 and 1.2 are not: its mutant draw holds the same six survivors, none in
+the logic that release 1.3 changed, and the sign-off command's proof step
+cannot decide them at the top's size, so the row stands in
+``signoff/pending`` as a fault of the command ('tool:'). Every other check
+of the top's sign-off configuration passes with the release bars, the
+frozen interface and the goals of release 1.3 among them (cell area at
+most 15,090 um2, throughput not below 9,582 and 1,116 literals per 1,000
+cycles, workload power not above 485.32 mW). The partition passes with the
+release bars. The own checks pass but the top's view check, whose slow
+view gives two hold arcs 5.4 and 6.4 ps from the level's timing against
+5 ps; that miss stands in ``signoff/pending``. The partitions' power on the
+workload rose by 0.42 mW each, because one read data register now serves
+all four partitions' pins, and a register set for each pair, which took
+that back, cost about 300 um2 (run record A1).
+
+7.3 Rebuilding each release
+---------------------------
+
+Release 1.3 is rebuilt from a clean checkout of its commit with ``make
+release``, which builds both levels from RTL, prints the checksums of
+their GDS files, runs the sign-off command with the release bars on the
+partition and then on the top, runs the own checks and packages both
+levels. Release 1.2 is rebuilt from a clean checkout of commit cdf6b9c
+with ``make release`` of that commit (section 6.3), which builds release
+1.1's top and makes the ECO on it; releases 1.0 and 1.1 from their commits
+as section 5.3 says. The partition's GDS is the same in all four
+(``1b4d2026443d7775...``).
