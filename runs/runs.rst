@@ -140,6 +140,7 @@ ST9    5e1ca1f     moguer_huf       sign-off part   +22.5     0            +10.5
 FP2    cb5d16c     moguer_huf       proof           --        --           --         --        --     weight pass never waits: PASS in 18 min 34 s on the new decoder
 LS3    6492a77     moguer_huf       lockstep        --        --           --         --        --     3 seeds pass with the command-hold assertion; self-test 7 of 7
 RL9    b739860     both             release         +22.5     0            +10.5      --        0      release 1.3: partition PASS, top FAIL on mutants alone ('tool:'), package 49 files
+CI7    980e30a     both             CI              --        --           --         --        --     pass in 21 min 46 s, clean clone, empty HOME; view check passes as listed
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
