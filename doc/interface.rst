@@ -149,11 +149,11 @@ holds is the one applied.
 #. The section has four streams and ``s1``, ``s2`` or ``s3`` is 0, or
    ``s1`` + ``s2`` + ``s3`` + 7 is above ``comp``.
 #. The section is Treeless and no Compressed descriptor has been accepted
-   since ``rst_n`` was last released.
+   without rejection since ``rst_n`` was last released.
 
 A rejected descriptor produces exactly one literal beat, in descriptor order,
 with ``lit_count`` 0, ``lit_last`` 1, ``lit_error`` 1 and ``lit_data`` 0. It
-takes no slot, and it sets ``ERROR.rejected``.
+takes no slot, leaves the weight set unchanged, and sets ``ERROR.rejected``.
 
 4 Memory reads
 ==============
@@ -164,9 +164,14 @@ takes no slot, and it sets ``ERROR.rejected``.
 Every read is one 32-byte beat at a 32-byte aligned address (``m_axi_arlen``
 0, ``m_axi_arsize`` 5, ``m_axi_arburst`` INCR). The tree description of a
 Compressed section is read as exactly the lines that hold its bytes, the line
-with its first byte first. Each stream is read as exactly the lines that hold
+with its first byte first, and when the read of that line is in error, no
+other line of it is read. Each stream is read as exactly the lines that hold
 its bytes, from the line with its last byte downward, unless its lane stops
 early. No other address is read.
+
+A request carries ``AXI_ATTR`` as it stood when the request entered the
+fetcher's two address slots, so the two requests held there when a write
+takes effect keep the earlier value.
 
 4.2 IDs and ordering
 --------------------
@@ -199,7 +204,8 @@ literal values are undefined. A block is in error when any of the following
 holds.
 
 - Its tree description is in error: a read of it is in error; hb is 0; the FSE
-  table's accuracy log is above 6 or its description is malformed; more than
+  table's accuracy log is above 6 or its description is malformed; its weight
+  bitstream is empty or its last byte is 0; more than
   255 weights are decoded; a weight is above 11; the weights sum to 0; the
   table log is above 11; the remainder for the last weight is not a power of
   two; there are fewer than two, or an odd number of, weight-1 symbols.
@@ -241,16 +247,16 @@ Offset  Name             Access  Fields (reset value)
 ======  ===============  ======  ==========================================================
 0x000   ``ID``           RO      [31:16] 0x4846, [15:8] version 0x01, [7:0] lanes per partition
 0x004   ``CONTROL``      RW      [0] ``halt`` (0): holds ``desc_ready`` low
-0x008   ``STATUS``       RO      [0] ``busy``, [1] ``halted``, [6:4] descriptors queued, [15:8] slots in use (a block assigned and not yet read out)
+0x008   ``STATUS``       RO      [0] ``busy``, [1] ``halted``, [6:4] descriptors queued, [15:8] slots in use, bit j for slot j (a block assigned and not yet read out of its literal buffer)
 0x00C   ``ERROR``        RW1C    [0] ``rejected``, [1] ``tree``, [2] ``stream``, [3] ``axi`` (0)
 0x010   ``ERROR_BLOCK``  RO      [15:0] sequence number of the first block in error (0)
-0x014   ``BLOCKS``       RO      Blocks delivered since ``rst_n`` (0)
+0x014   ``BLOCKS``       RO      Blocks delivered since ``rst_n``, rejected descriptors included (0)
 0x018   ``LITERALS``     RO      Literals delivered since ``rst_n``, modulo 2^32 (0)
 0x01C   ``AXI_ATTR``     RW      [3:0] ``arcache`` (0x3), [6:4] ``arprot`` (0), [11:8] ``arqos`` (0)
 ======  ===============  ======  ==========================================================
 
 Bits not listed read 0 and ignore writes. Other offsets read 0 and ignore
-writes. Every response is OKAY. ``s_axil_wstrb`` selects the bytes written.
+writes. Address bits [1:0] are ignored. Every response is OKAY. ``s_axil_wstrb`` selects the bytes written.
 
 6.2 Fields
 ----------
@@ -280,12 +286,15 @@ following table.
 =========================================================  ===================================================
 Case                                                       Outcome
 =========================================================  ===================================================
-Write of 1 to an ``ERROR`` bit in the cycle that sets it   The bit stays set
+Write of 1 to an ``ERROR`` bit in the cycle that sets it   The bit stays set, and ``ERROR_BLOCK`` takes the
+                                                           event's block when the write clears every bit that
+                                                           was set
 Read of a register in the cycle that it is written         The read returns the value before the write
 Read and write requests in the same cycle                  Both are served; their order is free
 Write address and data offered in different cycles         The write waits until both are present
 ``CONTROL.halt`` written while a descriptor is offered     ``desc_ready`` falls within four ``clk`` cycles
-                                                           of the write response; a descriptor accepted
+                                                           of the ``reg_clk`` edge at which
+                                                           ``s_axil_bvalid`` rises; a descriptor accepted
                                                            before that is decoded
 Events of several blocks in one two-cycle window           All bits set; ``ERROR_BLOCK`` takes the block of
                                                            the first in the order rejected, tree, stream, axi

@@ -458,8 +458,8 @@ A lane counts its outstanding reads, discards data that arrives after its
 stream has stopped, and reports idle, and so accepts its next command, only
 when the count is zero. Reads with one ID return in order, so data of an
 earlier block can never be taken for the next one. A lane finishes as soon as
-its literal count is reached and never waits for stream lines below the bits
-that it has used.
+its literal count is reached and never waits for stream lines below the
+11-bit windows of its lookups.
 
 Each lane has its own clock gate, and each partition one at its clock pin. A
 lane is idle when it holds no stream, has no read outstanding and no literal
@@ -492,6 +492,7 @@ The rules below settle what the Zstandard format leaves to the decoder.
 
 - The FSE alphabet of the weights is 0 to 11. A table description that gives a
   count to a 13th symbol is in error even if that symbol is never decoded.
+- A weight bitstream shorter than its two start states is in error.
 - The weights' two FSE states alternate. When a state update reads past the
   start of the bitstream, the other state gives the last weight. A tree that
   would need a 256th weight is in error.
@@ -644,8 +645,8 @@ N literals, because every block, Treeless ones too, takes 256 builder cycles.
 Sections under about 1,800 literals therefore cannot reach 7 literals per cycle
 on their own.
 
-A block whose streams all reach their literal counts within the first line
-that each lane reads leaves its last beat at most 2n + 32 cycles after the
+A block whose streams' lookups all read within the first line that each
+lane reads leaves its last beat at most 2n + 32 cycles after the
 last of those lines arrives, with ``lit_ready`` high, where n is its largest
 stream count. Each lookup takes two cycles and yields at least one literal,
 and 32 cycles cover the final line's write, the completion report and the
@@ -674,8 +675,10 @@ waited for its slot with the aligner's gate closed started a cycle later. The fl
 the measured figures, so that the loss of one overlap of section 4.1 (a
 table built only after the previous block has drained, or a builder slower
 than 256 cycles) shows. The tiny case holds 64 single-stream sections of 200
-to 1,000 literals, whose tree fetch and weight decode of about 540 cycles a
-block set its pace.
+to 1,000 literals, every fourth of them Treeless, each tree direct or FSE,
+whose tree fetch and weight decode of about 540 cycles a block set its pace.
+Its figure follows the draw of section sizes, so the floors hold for the
+testbench's seeded cases.
 
 ====================  ===========================  ========  =====
 Run                   Figure                       Measured  Floor
