@@ -197,9 +197,13 @@ eco-check-gating_lockstep:
 eco-check-gate_cone:
 	$(ECO_CHECK_MAKE) gate-cone GATE_CONE_RTL=$(ECO_DIR)/rtl GATE_CONE_WORK=$(ECO_DIR)/checks/gate_cone
 
-# A miss passes only where signoff/pending lists its key, NAME_CHECK.
+# A miss passes only where signoff/pending lists its key, NAME_CHECK, with
+# the figure of every failure in the check's reports.
+ECO_CHECK_REPORTS_view_check = $(ECO_DIR)/checks/view_check.txt
+
 eco-own-check-%:
-	@scripts/pending_gate $(ECO_NAME)_$* $(MAKE) --no-print-directory eco-check-$*
+	@scripts/pending_gate $(addprefix --report ,$(ECO_CHECK_REPORTS_$*)) $(ECO_NAME)_$* \
+	    $(MAKE) --no-print-directory eco-check-$*
 
 eco-own-checks:
 	@$(MAKE) --no-print-directory -k -j $(OWN_CHECK_JOBS) --output-sync=target \

@@ -59,11 +59,11 @@ bench-check-partition:
 # Layout at full size
 # ============================================================================
 
-# Each level goes as far as the flow takes it, and the gate below judges
-# the last stage that it reached.
+# Both levels must reach their hand-off views. The gate below judges the
+# last stage that each level reached and holds its views to be present.
 flow-check:
 	$(MAKE) -j 1 handoff-huf_partition
-	$(MAKE) -j 1 handoff-moguer_huf || echo "flow: moguer_huf stopped before its hand-off views"
+	$(MAKE) -j 1 handoff-moguer_huf
 	$(MAKE) -j 1 check release-check pictures clock-report route-drc
 	python3 scripts/flow_gate.py $(BUILD) huf_partition moguer_huf
 
@@ -436,7 +436,8 @@ spare-check:
 # Own checks in CI
 # ============================================================================
 
-# A miss passes only where signoff/pending lists its key.
+# A miss passes only where signoff/pending lists its key with the figure of
+# every failure, which the gate reads from the check's reports.
 # Each own check runs under its pending key; all of them run, side by side,
 # and any failure fails the whole.
 OWN_CHECKS      := scan_shift:scan-shift xcheck:xcheck equiv:equiv vt_share:vt-share \
@@ -445,8 +446,11 @@ OWN_CHECKS      := scan_shift:scan-shift xcheck:xcheck equiv:equiv vt_share:vt-s
                    gating_lockstep:gating-lockstep gate_cone:gate-cone
 OWN_CHECK_JOBS  := 4
 
+# Reports by pending key
+OWN_CHECK_REPORTS_view_check = $(foreach level,$(LEVELS),$(VIEW_REPORTS)/$(level)/checks/view_check.txt)
+
 own-check-%:
-	@scripts/pending_gate $* $(MAKE) --no-print-directory \
+	@scripts/pending_gate $(addprefix --report ,$(OWN_CHECK_REPORTS_$*)) $* $(MAKE) --no-print-directory \
 	    $(patsubst $*:%,%,$(filter $*:%,$(OWN_CHECKS)))
 
 own-checks:

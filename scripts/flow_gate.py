@@ -9,6 +9,7 @@ import sys
 
 STAGES = ["6_final", "5_repair", "5_route", "4_clock", "3_place", "2_pdn", "1_floorplan"]
 ROUTED = ("5_route", "5_repair", "6_final")
+HANDOFF = [".gds", ".lef", "_slow.lib", "_typical.lib", "_fast.lib", ".v", ".spef"]
 
 
 def pending_keys(path):
@@ -88,8 +89,18 @@ def main():
             shown = -value if name in ("drc", "wiring") else value
             print(f"  {state:8s} {key:32s} {shown}")
 
+        # Hand-off views, which no pending row can excuse
+        key = f"flow_{level}_handoff"
+        views = [build / level / "final" / f"{level}{suffix}" for suffix in HANDOFF]
+        absent = [view.name for view in views if not view.is_file() or view.stat().st_size == 0]
+        if absent:
+            misses.append(key)
+            print(f"  {'FAIL':8s} {key:32s} missing or empty: {' '.join(absent)}")
+        else:
+            print(f"  {'pass':8s} {key:32s} {len(HANDOFF)} views")
+
     if misses:
-        print(f"FAIL: {len(misses)} misses not listed in signoff/pending: {' '.join(misses)}")
+        print(f"FAIL: {len(misses)} misses that signoff/pending does not pass: {' '.join(misses)}")
         return 1
     print("flow gate: pass")
     return 0

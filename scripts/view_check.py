@@ -564,62 +564,74 @@ def read_session(arguments, corner, folder, errors):
         errors.append(f"no session table {table}")
         return session
     complete = False
-    for line in table.read_text().splitlines():
-        words = line.split("\t")
-        kind = words[0]
-        if kind == "session":
-            expected = [arguments.level, corner, str(arguments.netlist), str(arguments.spef), str(arguments.sdc)]
-            if words[1:6] != expected:
-                errors.append(f"{table} was measured on {' '.join(words[1:6])}, not on {' '.join(expected)}")
-        elif kind == "input":
-            reading, port = words[1], words[2]
-            entry = {"clock": None}
-            if words[3] != "none":
-                entry = {"clock": words[3], "setup": figure(words[5]), "setup_source": figure(words[6]),
-                         "hold": figure(words[9]), "hold_source": figure(words[10]),
-                         "slews": {"rise": float(words[12]), "fall": float(words[13])}}
-            if reading == "scan":
-                if entry["clock"]:
-                    session["scan"] = session["scan"] or {}
-                    session["scan"][entry["clock"]] = entry
-            else:
-                session["inputs"].setdefault(reading, {}).setdefault(port, []).append(entry)
-        elif kind == "output":
-            reading, port = words[1], words[2]
-            entry = {"clock": None}
-            if words[3] != "none":
-                entry = {"clock": words[3], "late": figure(words[5]), "early": figure(words[7]),
-                         "load": float(words[9])}
-            session["outputs"].setdefault(reading, {}).setdefault(port, []).append(entry)
-        elif kind == "clock":
-            reading, clock, port, edge = words[1:5]
-            if words[5] == "none":
-                continue
-            session["clocks"].setdefault(reading, {})[(clock, edge)] = {
-                "port": port, "early": float(words[5]), "late": float(words[6]),
-                "early_source": float(words[7]), "late_source": float(words[8]), "mean": float(words[9]),
-                "sinks": int(words[10]), "slew": float(words[11]),
-                "driver_early": float(words[12]), "driver_late": float(words[13])}
-        elif kind == "block_sink":
-            reading, clock, edge, pin = words[1:5]
-            session["blocks"].setdefault(reading, {}).setdefault((clock, edge), []).append(
-                {"pin": pin, "early": float(words[5]), "late": float(words[6]), "slew": float(words[7])})
-        elif kind == "crossing":
-            session["crossings"][(words[1], words[2], words[3])] = (figure(words[4]), figure(words[5]))
-        elif kind == "scan_block":
-            session["scan_block"] = {"pins": int(words[2]), "early": float(words[3]), "late": float(words[4])}
-        elif kind == "scan_tree":
-            if words[2] != "0":
-                session["scan_tree"] = {"sinks": int(words[2]), "early": float(words[3]),
-                                        "late": float(words[4]), "slew": float(words[5])}
-        elif kind == "complete":
-            complete = True
+    for number, line in enumerate(table.read_text().splitlines(), 1):
+        try:
+            complete = read_session_line(arguments, corner, table, session, line, errors) or complete
+        except (IndexError, ValueError):
+            errors.append(f"{table}: line {number} unreadable: {line[:80]}".replace("\t", " "))
     if not complete:
         errors.append(f"session did not finish ({table})")
     for reading in ("views", "signoff"):
         if not session["inputs"].get(reading) or not session["clocks"].get(reading):
             errors.append(f"{table}: no {reading} reading")
     return session
+
+
+# One line of a session table. A line of an unknown kind fails, since the
+# table and this reader must change together.
+def read_session_line(arguments, corner, table, session, line, errors):
+    words = line.split("\t")
+    kind = words[0]
+    if kind == "session":
+        expected = [arguments.level, corner, str(arguments.netlist), str(arguments.spef), str(arguments.sdc)]
+        if words[1:6] != expected:
+            errors.append(f"{table} was measured on {' '.join(words[1:6])}, not on {' '.join(expected)}")
+    elif kind == "input":
+        reading, port = words[1], words[2]
+        entry = {"clock": None}
+        if words[3] != "none":
+            entry = {"clock": words[3], "setup": figure(words[5]), "setup_source": figure(words[6]),
+                     "hold": figure(words[9]), "hold_source": figure(words[10]),
+                     "slews": {"rise": float(words[12]), "fall": float(words[13])}}
+        if reading == "scan":
+            if entry["clock"]:
+                session["scan"] = session["scan"] or {}
+                session["scan"][entry["clock"]] = entry
+        else:
+            session["inputs"].setdefault(reading, {}).setdefault(port, []).append(entry)
+    elif kind == "output":
+        reading, port = words[1], words[2]
+        entry = {"clock": None}
+        if words[3] != "none":
+            entry = {"clock": words[3], "late": figure(words[5]), "early": figure(words[7]),
+                     "load": float(words[9])}
+        session["outputs"].setdefault(reading, {}).setdefault(port, []).append(entry)
+    elif kind == "clock":
+        reading, clock, port, edge = words[1:5]
+        if words[5] == "none":
+            return False
+        session["clocks"].setdefault(reading, {})[(clock, edge)] = {
+            "port": port, "early": float(words[5]), "late": float(words[6]),
+            "early_source": float(words[7]), "late_source": float(words[8]), "mean": float(words[9]),
+            "sinks": int(words[10]), "slew": float(words[11]),
+            "driver_early": float(words[12]), "driver_late": float(words[13])}
+    elif kind == "block_sink":
+        reading, clock, edge, pin = words[1:5]
+        session["blocks"].setdefault(reading, {}).setdefault((clock, edge), []).append(
+            {"pin": pin, "early": float(words[5]), "late": float(words[6]), "slew": float(words[7])})
+    elif kind == "crossing":
+        session["crossings"][(words[1], words[2], words[3])] = (figure(words[4]), figure(words[5]))
+    elif kind == "scan_block":
+        session["scan_block"] = {"pins": int(words[2]), "early": float(words[3]), "late": float(words[4])}
+    elif kind == "scan_tree":
+        if words[2] != "0":
+            session["scan_tree"] = {"sinks": int(words[2]), "early": float(words[3]),
+                                    "late": float(words[4]), "slew": float(words[5])}
+    elif kind == "complete":
+        return True
+    elif kind != "runtime_s":
+        raise ValueError(kind)
+    return False
 
 
 def figure(text):
@@ -851,12 +863,13 @@ def main():
     verdict = "PASS" if not failures else "FAIL"
     lines.append(f"view_check: {arguments.level} {verdict}")
 
+    # The report goes last, so that a check that stops early leaves none.
     arguments.out.mkdir(parents=True, exist_ok=True)
-    (arguments.out / "view_check.txt").write_text("\n".join(lines) + "\n")
     with (arguments.out / "view_check_ports.tsv").open("w") as listing:
         listing.write("corner\treading\tkind\tport\tclock\tview\tas_timed\tlevel\tdelta\n")
         for row in detail:
             listing.write("\t".join(row) + "\n")
+    (arguments.out / "view_check.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 0 if not failures else 1
 
