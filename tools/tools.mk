@@ -34,6 +34,10 @@ simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 # Netlist runs take the cell models without their specify blocks.
 NETLIST_SIM_OPTIONS := -nospecify --threads 2 --build-threads 2
 
+# Bench runs on RTL outside the sign-off command take the kit's clock gate
+# model without its specify block, on two threads.
+RTL_SIM_OPTIONS := -nospecify --threads 2 --build-threads 2
+
 # Netlist runs of the workload for activity, filled in by the scripts with
 # {list}, {top}, {seed} and {threads}. The activity options add one window's
 # file, the bench path of the design (dotted) and the window start in ps. The
