@@ -3,16 +3,22 @@
 # ============================================================================
 
 # A functional change to the released top goes in by ECO. Its patches of
-# eco/ go onto a copy of the RTL, the copy is synthesized again, and the
-# fan-in cones of the changed pins are copied into the released top's routed
-# database, which the base flow above still builds unchanged. Each change
+# eco/ go onto a copy of the RTL, and the copy is synthesized again. The
+# change then goes into the released top's routed database, which the base
+# flow above still builds unchanged, in one of two ways: the fan-in cones
+# of the changed pins are copied in as new cells, or, for a metal-only
+# change, a patch of eco/ rewires spare gates (ECO_SPARES). Each change
 # names itself, its patches and its pins, and has its own sign-off
-# configuration signoff/moguer_huf_NAME.toml; none is open on this release.
+# configuration signoff/moguer_huf_NAME.toml.
+#
+# Release 1.4 flags an FSE weight description that counts a symbol above
+# 11 (Design Specification, section 3.4) on four spare gates.
 ECO_NAME        ?= eco2
 ECO_ROOT        := $(BUILD)/$(ECO_NAME)
 ECO_DIR         := $(ECO_ROOT)/moguer_huf
-ECO_PATCHES     ?=
-ECO_PINS        ?=
+ECO_PATCHES     ?= eco/fse_symbol_count.patch
+ECO_PINS        ?= u_weight_dec.u_fse.error$$_DFFE_PP_/D
+ECO_SPARES      ?= eco/fse_symbol_count.tcl
 ECO_REGISTERS   := DFF* SDF* ICG* DHL* DLL* fakeram* huf_partition
 ECO_BASE_DB     := $(BUILD)/moguer_huf/6_final.odb
 ECO_RTL_FILES   := $(wildcard rtl/*.sv)
@@ -26,10 +32,14 @@ ECO_CONFIG      := signoff/moguer_huf_$(ECO_NAME).toml
 $(ECO_DIR)/rtl.stamp: FORCE
 	$(if $(strip $(ECO_PATCHES)),,$(error eco: ECO_PATCHES names no patch for $(ECO_NAME)))
 	$(if $(strip $(ECO_PINS)),,$(error eco: ECO_PINS names no changed pin for $(ECO_NAME)))
-	$(call stamp,$(ECO_RTL_FILES) $(ECO_PATCHES) design.json,)
+	$(call stamp,$(ECO_RTL_FILES) $(ECO_PATCHES) design.json,$(ECO_BENCH_DATA) $(ECO_BENCH_RUN))
 
 # The sign-off command reads the patched copy through a design file that
-# names it in place of rtl/.
+# names it in place of rtl/. The change's own bench run, on its cases in
+# eco/, joins the locked bench's runs there.
+ECO_BENCH_DATA  ?= eco/cases
+ECO_BENCH_RUN   ?= +test=errors +cases=eco/cases
+
 $(ECO_DIR)/design.json: $(ECO_DIR)/rtl.stamp
 	@echo "eco: patched RTL in $(ECO_DIR)/rtl"
 	@rm -rf $(ECO_DIR)/rtl
@@ -38,6 +48,9 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/rtl.stamp
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR) < $$patch || exit 1; done
 	@sed 's#"rtl/#"$(ECO_DIR)/rtl/#' design.json > $@.new
 	@grep -q '"$(ECO_DIR)/rtl/' $@.new || { echo "eco: FAIL, design.json names no rtl/ file"; exit 1; }
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
+	    b["data"] += sys.argv[2].split(); b["plusargs"] += [sys.argv[3]] if sys.argv[3] else []; \
+	    json.dump(d, open(sys.argv[1], "w"), indent=2)' $@.new '$(ECO_BENCH_DATA)' '$(ECO_BENCH_RUN)'
 	@mv -f $@.new $@
 
 eco-rtl: $(ECO_DIR)/design.json
@@ -78,27 +91,35 @@ $(ECO_DIR)/macros.tcl: $(ECO_DIR)/level.stamp
 ECO_STAGE_FILES  = $(ECO_DIR)/synth/moguer_huf.v $(ECO_BASE_DB) $(ECO_DIR)/macros.tcl scripts/eco_cone.py \
                    flow/moguer_huf/eco.tcl $(STAGE_FILES) flow/moguer_huf/setup.tcl \
                    constraints/moguer_huf.func.sdc $(call block_lefs,moguer_huf) \
-                   $(call block_libs,moguer_huf) $(call block_fast,moguer_huf)
+                   $(call block_libs,moguer_huf) $(call block_fast,moguer_huf) $(ECO_SPARES)
 
 $(ECO_DIR)/6_final.stamp: FORCE $(ECO_DIR)/synth/moguer_huf.v $(ECO_DIR)/macros.tcl
 	$(call stamp,$(ECO_STAGE_FILES),$(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE_CELLS) $(ECO_PINS) $(ECO_REGISTERS))
 
+# The copied cones' patch is written from the new netlist; a metal-only
+# patch is the project's own.
+ECO_PATCH_TCL    = $(or $(ECO_SPARES),$(ECO_DIR)/eco_patch.tcl)
+
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.stamp
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	@echo "eco: fan-in cones of $(ECO_PINS)"
+ifeq ($(strip $(ECO_SPARES)),)
+	@echo 'eco: fan-in cones of $(ECO_PINS)'
 	@python3 scripts/eco_cone.py --netlist $(ECO_DIR)/synth/moguer_huf.v --top moguer_huf \
-	    $(addprefix --endpoint ,$(ECO_PINS)) \
+	    $(foreach pin,$(ECO_PINS),--endpoint '$(pin)') \
 	    --lef $(CELL_LEFS) $(call view_of,moguer_huf,MACRO_LEFS) $(call block_lefs,moguer_huf) \
 	    --stop $(foreach pattern,$(ECO_REGISTERS),'$(pattern)') --prefix $(ECO_NAME)_ \
 	    --patch $(ECO_DIR)/eco_patch.tcl --report $(ECO_DIR)/reports/eco_cone.txt > /dev/null \
 	    || { cat $(ECO_DIR)/reports/eco_cone.txt; exit 1; }
+else
+	@echo 'eco: spare gates by $(ECO_SPARES) for $(ECO_PINS)'
+endif
 	@echo "layout: moguer_huf $(ECO_NAME)"
 	@FLOW_LEVEL=moguer_huf FLOW_BUILD=$(ECO_DIR) ECO_BASE_DB=$(ECO_BASE_DB) \
-	ECO_PATCH_TCL=$(ECO_DIR)/eco_patch.tcl ECO_PREFIX=$(ECO_NAME)_ \
+	ECO_PATCH_TCL=$(ECO_PATCH_TCL) ECO_PREFIX=$(ECO_NAME)_ ECO_PINS='$(ECO_PINS)' \
 	BLOCK_LEFS="$(call block_lefs,moguer_huf)" BLOCK_LIBS="$(call block_libs,moguer_huf)" \
 	$(call layout,flow/moguer_huf/eco.tcl,$(ECO_DIR)/logs/eco.log)
 	@test -s $(ECO_DIR)/reports/6_eco_change.txt
-	@sed -n '/^cells added/p; /^cells swept/p; /^fill cells/p; /^nets rerouted/p' $(ECO_DIR)/reports/6_eco_change.txt
+	@sed -n '/^cells added/p; /^spare cells used/p; /^cells swept/p; /^fill cells/p; /^nets rerouted/p' $(ECO_DIR)/reports/6_eco_change.txt
 
 eco: $(ECO_DIR)/6_final.odb
 
@@ -214,7 +235,7 @@ eco-own-checks:
 # ============================================================================
 
 eco-bench-check: eco-synth
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) \
 	    --out $(SIGNOFF_OUT)/moguer_huf_$(ECO_NAME).function
 
 eco-signoff: handoff-$(ECO_NAME)

@@ -7,11 +7,13 @@
 RELEASE_DIR     ?= build/release
 RELEASE_BARS    ?=
 
-RELEASE_TARGETS ?= handoff-huf_partition handoff-moguer_huf
-RELEASE_SIGNOFF ?= huf_partition moguer_huf
-RELEASE_OWN_CHECKS ?= own-checks
-RELEASE_SOURCES :=
-RELEASE_RUNS    :=
+# Release 1.4 takes the partition of the base flow and the top of its ECO,
+# which starts from the base top, and signs off the ECO's configuration.
+RELEASE_TARGETS ?= handoff-huf_partition handoff-moguer_huf handoff-$(ECO_NAME)
+RELEASE_SIGNOFF ?= huf_partition moguer_huf_$(ECO_NAME)
+RELEASE_OWN_CHECKS ?= own-checks eco-own-checks
+RELEASE_SOURCES := moguer_huf:$(ECO_NAME)/moguer_huf
+RELEASE_RUNS    := moguer_huf:moguer_huf_$(ECO_NAME)
 
 huf_partition_RELEASE_CHECKS := equiv release_check scan_shift utilization view_check vt_share xcheck_rtl xcheck_netlist
 moguer_huf_RELEASE_CHECKS    := $(huf_partition_RELEASE_CHECKS) flat_timing idle_power gating_lockstep gate_cone

@@ -77,6 +77,27 @@ proc eco_move_pin {name pin net} {
     lappend eco_endpoints [eco_inst $name]
 }
 
+# A spare gate leaves its group's tie net, and the patch joins its pins to
+# the change. The tie net and the gate are dont_touch until then.
+proc eco_spare {name} {
+    global eco_spare_insts eco_touched_nets
+    set inst [eco_inst $name]
+    if {![regexp {^spare_\d+_\d+$} $name]} { error "eco: $name is not a spare gate" }
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![regexp {^spare_\d+_low$} [$net getName]]} {
+            error "eco: spare gate $name is already in use"
+        }
+        $net setDoNotTouch 0
+        $iterm disconnect
+        lappend eco_touched_nets [$net getName]
+    }
+    lappend eco_spare_insts $inst
+    return $inst
+}
+
 # ============================================================================
 # Netlist change
 # ============================================================================
@@ -84,8 +105,22 @@ proc eco_move_pin {name pin net} {
 # The incremental session follows every edit, so that only the nets that
 # the edits touch are routed again at its end.
 set eco_endpoints {}
+set eco_spare_insts {}
 global_route -start_incremental
 source $patch
+
+# Every pin of a spare gate in use is joined, and each group's tie net
+# keeps its dont_touch for the gates left on it.
+foreach inst $eco_spare_insts {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+            error "eco: spare gate [$inst getName] has its pin [[$iterm getMTerm] getName] open"
+        }
+    }
+}
+foreach name [lsort -unique $eco_touched_nets] {
+    if {[regexp {^spare_\d+_low$} $name]} { [$block findNet $name] setDoNotTouch 1 }
+}
 
 # Sweep: a cell whose outputs load nothing is removed, back from the nets
 # that the changed pins left, until a net still has a load.
@@ -141,58 +176,60 @@ while {[llength $queue]} {
 # Each cell starts at the middle of the pins that its cone joins. Fill cells
 # nearest that point give way until twice the new width is free, and only
 # the new cells are then legalized, every other cell locked.
-set points {}
-foreach inst $eco_endpoints { lappend points [$inst getLocation] }
-foreach name $eco_touched_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { lappend points [[$iterm getInst] getLocation] }
-    }
-}
-set sum_x 0
-set sum_y 0
-foreach point $points {
-    incr sum_x [lindex $point 0]
-    incr sum_y [lindex $point 1]
-}
-set centre_x [expr {$sum_x / [llength $points]}]
-set centre_y [expr {$sum_y / [llength $points]}]
-
-set needed 0
-foreach inst $eco_new_insts {
-    incr needed [[$inst getMaster] getWidth]
-    $inst setLocation $centre_x $centre_y
-    $inst setPlacementStatus PLACED
-}
-
-set fills {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-    set box [$inst getBBox]
-    set dx [expr {abs(([$box xMin] + [$box xMax]) / 2 - $centre_x)}]
-    set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)}]
-    if {$dx < 20000 && $dy < 5000} { lappend fills [list [expr {$dx + 4 * $dy}] $inst] }
-}
-set freed 0
 set removed_fills {}
-foreach entry [lsort -integer -index 0 $fills] {
-    if {$freed >= 2 * $needed} break
-    set inst [lindex $entry 1]
-    incr freed [[$inst getMaster] getWidth]
-    lappend removed_fills "[$inst getName] [[$inst getMaster] getName]"
-    odb::dbInst_destroy $inst
-}
-
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_new_insts $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+if {[llength $eco_new_insts]} {
+    set points {}
+    foreach inst $eco_endpoints { lappend points [$inst getLocation] }
+    foreach name $eco_touched_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend points [[$iterm getInst] getLocation] }
+        }
     }
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    set centre_x [expr {$sum_x / [llength $points]}]
+    set centre_y [expr {$sum_y / [llength $points]}]
+
+    set needed 0
+    foreach inst $eco_new_insts {
+        incr needed [[$inst getMaster] getWidth]
+        $inst setLocation $centre_x $centre_y
+        $inst setPlacementStatus PLACED
+    }
+
+    set fills {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+        set box [$inst getBBox]
+        set dx [expr {abs(([$box xMin] + [$box xMax]) / 2 - $centre_x)}]
+        set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)}]
+        if {$dx < 20000 && $dy < 5000} { lappend fills [list [expr {$dx + 4 * $dy}] $inst] }
+    }
+    set freed 0
+    foreach entry [lsort -integer -index 0 $fills] {
+        if {$freed >= 2 * $needed} break
+        set inst [lindex $entry 1]
+        incr freed [[$inst getMaster] getWidth]
+        lappend removed_fills "[$inst getName] [[$inst getMaster] getName]"
+        odb::dbInst_destroy $inst
+    }
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_new_insts $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 global_connect
 
 # ============================================================================
@@ -231,6 +268,12 @@ foreach inst $eco_new_insts {
     puts $channel [format "  %-28s %-16s %.3f %.3f" [[$inst getMaster] getName] [$inst getName] \
         [micron [lindex $location 0]] [micron [lindex $location 1]]]
 }
+puts $channel "spare cells used  [llength $eco_spare_insts]"
+foreach inst $eco_spare_insts {
+    set location [$inst getLocation]
+    puts $channel [format "  %-28s %-16s %.3f %.3f" [[$inst getMaster] getName] [$inst getName] \
+        [micron [lindex $location 0]] [micron [lindex $location 1]]]
+}
 puts $channel "cells swept       [llength $swept]"
 foreach entry $swept { puts $channel "  $entry" }
 puts $channel "fill cells taken  [llength $removed_fills]"
@@ -262,9 +305,9 @@ read_spef $final_dir/$level.spef
 report_stage 6_eco
 report_checks -path_delay max -digits 1 -corner slow > $reports/6_final_setup.txt
 report_checks -path_delay min -digits 1 -corner fast > $reports/6_final_hold.txt
-report_checks -path_delay max -digits 1 -corner slow -through [get_pins u_out_align.u_gate.u_cell/ENA] \
-    > $reports/6_eco_enable_setup.txt
-report_checks -path_delay min -digits 1 -corner fast -through [get_pins u_out_align.u_gate.u_cell/ENA] \
-    > $reports/6_eco_enable_hold.txt
+set eco_pins [get_pins $::env(ECO_PINS)]
+if {![llength $eco_pins]} { error "eco: no pin $::env(ECO_PINS) in the changed top" }
+report_checks -path_delay max -digits 1 -corner slow -through $eco_pins > $reports/6_eco_pin_setup.txt
+report_checks -path_delay min -digits 1 -corner fast -through $eco_pins > $reports/6_eco_pin_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $reports/6_final_electrical.txt
