@@ -17,6 +17,9 @@ model-check:
 	rm -rf $(BUILD)/cases
 	python3 model/gen_cases.py --out $(BUILD)/cases
 	diff -r $(BUILD)/cases tests/cases
+	rm -rf $(BUILD)/eco_cases
+	python3 model/gen_cases.py --set fse-symbols --out $(BUILD)/eco_cases
+	diff -r $(BUILD)/eco_cases eco/cases
 
 # ============================================================================
 # Formal proofs
@@ -45,10 +48,14 @@ formal-long-%:
 # Function checks of the sign-off command
 # ============================================================================
 
-bench-check: bench-check-top bench-check-partition
+bench-check: bench-check-top bench-check-base bench-check-partition
 
-bench-check-top:
-	signoff run signoff/moguer_huf.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) \
+# The released top is the ECO's, so its configuration takes the function
+# checks, mutants included, and release 1.3's base top its bench alone.
+bench-check-top: eco-bench-check
+
+bench-check-base:
+	signoff run signoff/moguer_huf.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
 	    --out $(SIGNOFF_OUT)/moguer_huf.function
 
 bench-check-partition:
@@ -56,14 +63,86 @@ bench-check-partition:
 	    --out $(SIGNOFF_OUT)/huf_partition.function
 
 # ============================================================================
+# Weight alphabet before and after the ECO
+# ============================================================================
+
+# The bench's errors test runs on the cases of eco/cases, whose tree
+# descriptions count a symbol above 11 that no state decodes. The frozen RTL
+# must fail it on the literal port, delivering the Design Specification's
+# example (block 0) without lit_error, and the ECO's patched copy must pass.
+FSE_SYMBOL_CASES   := eco/cases
+FSE_SYMBOL_WORK    := $(BUILD)/fse_symbol_test
+FSE_SYMBOL_SEED    := 1
+FSE_SYMBOL_FROZEN  := rtl
+FSE_SYMBOL_ECO      = $(ECO_DIR)/rtl
+FSE_SYMBOL_MISS    := check: block 0 beat 0 has count 8 last 1 error 0, expected count 8 last 1 error 1
+FSE_SYMBOL_GATES   := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
+                          asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+FSE_SYMBOL_BENCH    = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+
+# $(call fse_symbol_run,NAME,RTL_DIR): log, exit code and milliseconds of one run
+define fse_symbol_run
+	@{ echo +test=errors; echo +cases=$(FSE_SYMBOL_CASES); \
+	   tclsh scripts/rtl_files.tcl $(2) moguer_huf | tr ' ' '\n'; \
+	   printf '%s\n' $(FSE_SYMBOL_GATES) $(FSE_SYMBOL_BENCH); } > $(FSE_SYMBOL_WORK)/$(1).f
+	@echo "fse-symbol-test: $(1) RTL from $(2)"
+	@start=$$(date +%s%N); \
+	$(call simulate,$(FSE_SYMBOL_WORK)/$(1).f,moguer_huf_tb,$(FSE_SYMBOL_SEED)) $(RTL_SIM_OPTIONS) \
+	    > $(FSE_SYMBOL_WORK)/$(1).log 2>&1; \
+	echo $$? > $(FSE_SYMBOL_WORK)/$(1).status; \
+	echo $$(( ($$(date +%s%N) - start) / 1000000 )) > $(FSE_SYMBOL_WORK)/$(1).ms
+endef
+
+# A run counts only if the bench reached its verdict, so a crash, a compile
+# error or a watchdog stop fails the check on either side.
+fse-symbol-test: eco-rtl
+	@rm -rf $(FSE_SYMBOL_WORK) && mkdir -p $(FSE_SYMBOL_WORK)
+	$(call fse_symbol_run,frozen,$(FSE_SYMBOL_FROZEN))
+	$(call fse_symbol_run,eco,$(FSE_SYMBOL_ECO))
+	@cd $(FSE_SYMBOL_WORK) && verdict=PASS && { \
+	    echo "errors test on $(FSE_SYMBOL_CASES), seed $(FSE_SYMBOL_SEED)"; \
+	    echo; \
+	    printf '%-8s %-32s %5s %8s  %-11s %s\n' run RTL exit seconds verdict "lit_error missed"; \
+	    for run in frozen eco; do \
+	        rtl=$(FSE_SYMBOL_FROZEN); [ $$run = eco ] && rtl=$(FSE_SYMBOL_ECO); \
+	        bench=$$(grep -x 'BENCH PASS\|BENCH FAIL' $$run.log | tail -1); \
+	        printf '%-8s %-32s %5s %8.1f  %-11s %s\n' $$run $$rtl $$(cat $$run.status) \
+	            $$(awk '{ print $$1 / 1000 }' $$run.ms) "$${bench:-none}" \
+	            $$(grep -c 'check: block .* error 0, expected .* error 1' $$run.log); \
+	    done; \
+	    echo; \
+	    if [ "$$(cat frozen.status)" != 0 ] && grep -q '^test errors ran' frozen.log \
+	       && grep -qx 'BENCH FAIL' frozen.log && grep -qF '$(FSE_SYMBOL_MISS)' frozen.log; then \
+	        echo "frozen: fails on the literal port, as it must"; \
+	    else \
+	        echo "frozen: FAIL, no completed run that misses lit_error on block 0"; verdict=FAIL; \
+	    fi; \
+	    grep 'check: block\|descriptor [0-9]*:\|errors: ERROR' frozen.log | head -4 | sed 's/^/    /'; \
+	    if [ "$$(cat eco.status)" = 0 ] && grep -q '^test errors ran' eco.log && grep -qx 'BENCH PASS' eco.log \
+	       && ! grep -qx 'BENCH FAIL' eco.log; then \
+	        echo "eco: passes"; \
+	    else \
+	        echo "eco: FAIL, see $(FSE_SYMBOL_WORK)/eco.log"; verdict=FAIL; \
+	        grep 'check: block\|descriptor [0-9]*:\|errors: ERROR' eco.log | head -4 | sed 's/^/    /'; \
+	    fi; \
+	    echo "fse_symbol_test: $$verdict"; \
+	} > report.txt; \
+	cat report.txt; \
+	[ $$verdict = PASS ]
+
+.PHONY: fse-symbol-test
+
+# ============================================================================
 # Layout at full size
 # ============================================================================
 
-# Both levels must reach their hand-off views. The gate below judges the
-# last stage that each level reached and holds its views to be present.
+# Both levels and the ECO of the top must reach their hand-off views. The
+# gate below judges the last stage that each level reached and holds its
+# views to be present.
 flow-check:
 	$(MAKE) -j 1 handoff-huf_partition
 	$(MAKE) -j 1 handoff-moguer_huf
+	$(MAKE) -j 1 handoff-$(ECO_NAME)
 	$(MAKE) -j 1 check release-check pictures clock-report route-drc
 	python3 scripts/flow_gate.py $(BUILD) huf_partition moguer_huf
 
@@ -477,10 +556,10 @@ early-check:
 # the top's, since the top takes the partition's power from that run, and
 # then the own checks and the proofs too long for CI.
 signoff:
-	$(MAKE) handoff-huf_partition handoff-moguer_huf
+	$(MAKE) handoff-huf_partition handoff-moguer_huf handoff-$(ECO_NAME)
 	signoff run signoff/huf_partition.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/moguer_huf.toml -j $(SIGNOFF_CORES)
-	$(MAKE) -k own-checks
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) -k own-checks eco-own-checks
 	$(MAKE) formal-long
 
 .PHONY: signoff
@@ -496,15 +575,15 @@ signoff:
 ci:
 	@$(MAKE) --no-print-directory macros
 	@$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout ci-model
-	@$(MAKE) --no-print-directory -j 2 --output-sync=target own-checks early-check
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target own-checks eco-own-checks early-check
 	@$(MAKE) --no-print-directory selftest
 
 # The top's function checks (its mutants above all) are CI's longest step,
 # so the partition's run once the layout has finished, beside them, on four
 # threads.
-ci-function: bench-check-top
+ci-function: bench-check-top fse-symbol-test
 ci-layout: flow-check
-	@$(MAKE) --no-print-directory bench-check-partition SIGNOFF_CORES=4
+	@$(MAKE) --no-print-directory bench-check-partition bench-check-base SIGNOFF_CORES=4
 ci-model: model-check formal
 
-.PHONY: model-check bench-check bench-check-top bench-check-partition flow-check early-check ci ci-function ci-layout ci-model
+.PHONY: model-check bench-check bench-check-top bench-check-base bench-check-partition flow-check early-check ci ci-function ci-layout ci-model

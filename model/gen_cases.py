@@ -107,14 +107,16 @@ class Entry:
         self.tree_offset = None
         self.stand_in = None
         self.errline = None
+        self.fixed_addr = None
         self.value = None
 
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, draw_key=None, base=BASE_ADDR):
         self.name = name
         self.seed = seed
-        self.rng = random.Random(f"{seed}:{name}")
+        self.base = base
+        self.rng = random.Random(f"{seed}:{draw_key or name}")
         self.entries = []
         self.errlines = []
         self.current = None
@@ -150,28 +152,32 @@ class Case:
 
     def layout(self):
         rng = self.rng
-        cursor = BASE_ADDR + rng.randint(1, 31)
+        cursor = self.base + rng.randint(1, 31)
         memory = bytearray()
         for entry in self.entries:
             if entry.section is None:
                 continue
-            gap = entry.gap if entry.gap is not None else rng.randint(0, 200)
-            addr = cursor + gap
-            if addr % model.LINE_BYTES == 0:
-                addr += rng.randint(1, 31)
-            if entry.tree_offset is not None:
-                addr += (entry.tree_offset - addr - len(entry.section.header)) % model.LINE_BYTES
+            if entry.fixed_addr is not None:
+                addr = entry.fixed_addr
+                assert addr >= self.base + len(memory)
+            else:
+                gap = entry.gap if entry.gap is not None else rng.randint(0, 200)
+                addr = cursor + gap
+                if addr % model.LINE_BYTES == 0:
+                    addr += rng.randint(1, 31)
+                if entry.tree_offset is not None:
+                    addr += (entry.tree_offset - addr - len(entry.section.header)) % model.LINE_BYTES
             entry.section.addr = addr
-            memory += bytes(rng.getrandbits(8) for _ in range(addr - BASE_ADDR - len(memory)))
+            memory += bytes(rng.getrandbits(8) for _ in range(addr - self.base - len(memory)))
             memory += entry.section.data
             cursor = addr + len(entry.section.data)
             if entry.gap is not None:
                 cursor += entry.gap
         memory += bytes(rng.getrandbits(8) for _ in range(rng.randint(0, 100)))
         memory += bytes(rng.getrandbits(8) for _ in range(-len(memory) % model.LINE_BYTES))
-        self.memory = model.Memory(BASE_ADDR, bytes(memory))
+        self.memory = model.Memory(self.base, bytes(memory))
 
-        previous_addr = BASE_ADDR
+        previous_addr = self.base
         for entry in self.entries:
             if entry.section is not None:
                 entry.value = entry.section.descriptor(entry.header_fill, entry.jump_fill)
@@ -213,7 +219,7 @@ class Case:
         os.makedirs(directory, exist_ok=True)
         data = self.memory.data
         lines = [f"{int.from_bytes(data[i:i + 32], 'little'):064x}" for i in range(0, len(data), 32)]
-        meta = [len(self.entries), len(self.beats), len(lines), (BASE_ADDR >> 5) & 0xFFFFFFFF,
+        meta = [len(self.entries), len(self.beats), len(lines), (self.base >> 5) & 0xFFFFFFFF,
                 len(self.errlines), 0, 0, 0]
         model.write_hex(os.path.join(directory, "meta.hex"), [f"{v:08x}" for v in meta], banner)
         model.write_hex(os.path.join(directory, "mem.hex"), lines, banner)
@@ -769,6 +775,129 @@ def case_bound(seed):
     return case
 
 
+# ============================================================================
+# Counts above the weights' alphabet
+# ============================================================================
+
+# The example of the Design Specification, section 3.4: accuracy log 5,
+# counts 11, 10 and 10 for weights 0 to 2, a zero run over 3 to 11 and a
+# count of 1 for symbol 12. Its weight stream decodes the listed weights
+# below, and symbol 4's weight is derived.
+EXAMPLE_ADDR = 0x1000
+EXAMPLE_TREE = bytes.fromhex("06c096f70e2364")
+EXAMPLE_STREAM = bytes.fromhex("d14101")
+EXAMPLE_WEIGHTS = [2, 1, 0, 1]
+EXAMPLE_LITERALS = bytes([0, 1, 3, 4, 4, 0, 1, 4])
+
+# Symbol and count of the stray entry, four streams or one, and accuracy log
+STRAY_COUNTS = [
+    (12, -1, True, 6),
+    (12, 4, True, 5),
+    (13, -1, False, 6),
+    (97, 1, True, 5),
+    (97, -1, False, 5),
+    (160, 7, False, 6),
+    (255, -1, True, 5),
+    (255, 1, False, 6),
+    (255, 2, True, 6),
+]
+
+
+def stray_count_tree(weight_set, rng, accuracy_log, symbol, count):
+    """FSE tree description of a weight set that also gives a count to a
+    symbol above 11. The weight stream's states never decode that symbol."""
+    listed = encode.listed_weights(weight_set.weights)
+    counts = [0] * model.FSE_SYMBOLS
+    for weight in listed:
+        counts[weight] += 1
+    norm = encode.normalize(counts, accuracy_log, rng.random() < 0.5)
+    for _ in range(abs(count)):
+        norm[norm.index(max(norm))] -= 1
+    assert all(norm[weight] for weight in set(listed))
+    last = max(weight for weight in range(len(norm)) if norm[weight])
+    norm = norm[:last + 1] + [0] * (symbol - last - 1) + [count]
+    body = encode.write_ncount(norm, accuracy_log) + encode.fse_encode(listed, norm, accuracy_log, rng)
+    assert len(body) < 128
+    return bytes([len(body)]) + body
+
+
+def deep_set(rng):
+    """Twelve symbols with doubling counts. The most frequent has weight 11
+    and is listed, since the highest symbol is one of the two rarest."""
+    symbols = sorted(rng.sample(range(0x30, 0x7B), 12))
+    ranking = symbols[:-1]
+    rng.shuffle(ranking)
+    ranking.insert(0, symbols[-1])
+    weight_set = encode.weight_set_for({s: 1 << max(rank - 1, 0) for rank, s in enumerate(ranking)})
+    assert 11 in encode.listed_weights(weight_set.weights)
+    return weight_set
+
+
+def case_fse_symbols(seed):
+    """Tree descriptions that count a symbol above 11, each followed by a
+    Treeless block coded with the weights that it describes, then a good tree
+    and a Treeless block on it. Written as an errors case for the bench."""
+    case = Case("errors", seed, draw_key="fse symbols", base=EXAMPLE_ADDR)
+    rng = case.rng
+    source = TextSource(random.Random(rng.getrandbits(32)))
+
+    def stray(section, note):
+        case.current = None
+        return case.add(section, "tree fse_description", None, note)
+
+    def treeless_in_error(weight_set, four):
+        literals = draw(rng, weight_set, rng.randint(6, 90))
+        case.add(encode.encode_section(literals, weight_set, None, four), "tree invalid set", None,
+                 "treeless after a stray count")
+
+    def good(four, accuracy_log, weight_set=None, count=None):
+        count = count or rng.randint(40, 200)
+        literals = source.text(count) if weight_set is None else draw(rng, weight_set, count)
+        entry = case.compressed(literals, weight_set, four, "fse", accuracy_log, note="good compressed")
+        assert entry.section.tree[0] < 128
+        literals = draw(rng, case.current, rng.randint(6, 120))
+        case.treeless(literals, four, note="treeless after a good tree")
+
+    # the specification's example at its own address
+    example_set = model.WeightSet(*model.decode_tree_list(EXAMPLE_WEIGHTS))
+    assert encode.encode_stream(EXAMPLE_LITERALS, example_set) == EXAMPLE_STREAM
+    section = encode.Section(model.BLOCK_COMPRESSED, len(EXAMPLE_LITERALS), EXAMPLE_TREE,
+                             [EXAMPLE_STREAM], False)
+    section.literals = EXAMPLE_LITERALS
+    assert section.header == bytes.fromhex("828002")
+    entry = stray(section, "specification example")
+    entry.fixed_addr = EXAMPLE_ADDR
+    treeless_in_error(example_set, False)
+    good(False, 5)
+
+    # stray counts over symbols, counts, streams and accuracy logs
+    for index, (symbol, count, four, accuracy_log) in enumerate(STRAY_COUNTS):
+        if index % 3 == 0:
+            weight_set = own_weight_set(source.text(rng.randint(60, 160)))
+        else:
+            weight_set = small_alphabet_set(rng, rng.randint(2, 4))
+        literals = draw(rng, weight_set, rng.randint(20, 120))
+        tree = stray_count_tree(weight_set, rng, accuracy_log, symbol, count)
+        stray(encode.encode_section(literals, weight_set, tree, four),
+              f"symbol {symbol} count {count}, accuracy log {accuracy_log}")
+        treeless_in_error(weight_set, four)
+        if index % 4 == 0:
+            treeless_in_error(weight_set, not four)
+        good(not four if index % 2 else four, 5 if accuracy_log == 6 else 6)
+
+    # weight 11, the alphabet's top, in a good FSE description
+    good(True, 6, deep_set(rng), 300)
+
+    # a stream's AXI error, for the bench's checks of ERROR
+    entry = case.compressed(source.text(2000), None, True, "direct", expect="stream 2 axi",
+                            note="axi stream line")
+    entry.gap = 96
+    entry.errline = 2
+    good(False, 6)
+    case.finish()
+    return case
+
+
 BUILDERS = {
     "workload": case_workload,
     "small": case_small,
@@ -777,6 +906,12 @@ BUILDERS = {
     "order": case_order,
     "tiny": case_tiny,
     "bound": case_bound,
+}
+
+
+# Cases of one change, under the names of the bench's tests that load them
+CHANGE_SETS = {
+    "fse-symbols": {"errors": case_fse_symbols, "bound": case_bound},
 }
 
 
@@ -791,17 +926,33 @@ def build(name, seed=DEFAULT_SEED):
 def main(argv=None):
     parser = argparse.ArgumentParser(
         description="Write the decoder's test cases (meta, mem, desc, expect, errlines) from a seed.",
-        epilog="example: model/gen_cases.py --out tests/cases")
+        epilog="examples: model/gen_cases.py --out tests/cases\n"
+               "          model/gen_cases.py --set fse-symbols --out eco/cases",
+        formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--seed", type=int, default=DEFAULT_SEED)
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
-                                                       "..", "tests", "cases"))
-    parser.add_argument("cases", nargs="*", default=CASE_NAMES)
+    parser.add_argument("--set", choices=sorted(CHANGE_SETS),
+                        help="the cases of one change in place of the base cases (default folder eco/cases)")
+    parser.add_argument("--out")
+    parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args(argv)
 
-    banner = f"generated by model/gen_cases.py --seed {arguments.seed}, do not edit"
-    for name in arguments.cases:
-        case = build(name, arguments.seed)
-        case.write(arguments.out, banner)
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+    if arguments.set:
+        builders = CHANGE_SETS[arguments.set]
+        out = arguments.out or os.path.join(root, "eco", "cases")
+        banner = f"generated by model/gen_cases.py --seed {arguments.seed} --set {arguments.set}, do not edit"
+    else:
+        builders = BUILDERS
+        out = arguments.out or os.path.join(root, "tests", "cases")
+        banner = f"generated by model/gen_cases.py --seed {arguments.seed}, do not edit"
+    names = arguments.cases or list(builders)
+    unknown = [name for name in names if name not in builders]
+    if unknown:
+        parser.error(f"no case {', '.join(unknown)} in this set")
+
+    for name in names:
+        case = builders[name](arguments.seed)
+        case.write(out, banner)
         print(case.summary())
     return 0
 
