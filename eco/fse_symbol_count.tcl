@@ -7,10 +7,11 @@
 #
 #     error D = old D | (apply_run & symbol_high & !count_zero)
 #
-# The three terms are existing nets of the weight decoder, named here by the
-# function that each carries, and the four gates are spares of group 71,
-# 8 um from the register. Equivalence with the patched RTL is proved on the
-# final netlist.
+# The three terms are existing nets of the weight decoder in release 1.3's
+# routed top, named here by the function that each carries, and the four
+# gates are spares of group 71, 8 um from the register. Each cell's master
+# is checked before it is wired, and equivalence with the patched RTL is
+# proved on the final netlist.
 set eco_block [ord::get_db_block]
 set eco_new_insts {}
 set eco_new_nets {}
@@ -19,13 +20,13 @@ set eco_touched_nets {}
 
 # ---- existing nets
 # state == F_APPLY, rst_n high and clear low
-set apply_run   [eco_pin_net _110309_ Y]
+set apply_run   [eco_pin_net _110309_ Y AND2x2_ASAP7_75t_L]
 # symbol >= 12
-set symbol_high [eco_pin_net _096334_ Y]
+set symbol_high [eco_pin_net _096334_ Y INVx1_ASAP7_75t_R]
 # count_value == 1, a count of 0
-set count_zero  [eco_pin_net _101216_ Y]
+set count_zero  [eco_pin_net _101216_ Y AND5x1_ASAP7_75t_R]
 # next state of the error register before the change
-set error_next  [eco_pin_net _126528_ Y]
+set error_next  [eco_pin_net _126528_ Y OAI21x1_ASAP7_75t_R]
 foreach net [list $apply_run $symbol_high $count_zero $error_next] {
     lappend eco_touched_nets [$net getName]
 }
@@ -37,22 +38,22 @@ foreach name {apply_high_n count_error error_d_n error_d} {
 }
 
 # ---- spare gates
-set gate [eco_spare spare_71_0]
+set gate [eco_spare spare_71_0 NAND2x1_ASAP7_75t_R]
 [$gate findITerm A] connect $apply_run
 [$gate findITerm B] connect $symbol_high
 [$gate findITerm Y] connect $apply_high_n
 
-set gate [eco_spare spare_71_3]
+set gate [eco_spare spare_71_3 NOR2x1_ASAP7_75t_R]
 [$gate findITerm A] connect $apply_high_n
 [$gate findITerm B] connect $count_zero
 [$gate findITerm Y] connect $count_error
 
-set gate [eco_spare spare_71_4]
+set gate [eco_spare spare_71_4 NOR2x1_ASAP7_75t_R]
 [$gate findITerm A] connect $error_next
 [$gate findITerm B] connect $count_error
 [$gate findITerm Y] connect $error_d_n
 
-set gate [eco_spare spare_71_6]
+set gate [eco_spare spare_71_6 INVx1_ASAP7_75t_R]
 [$gate findITerm A] connect $error_d_n
 [$gate findITerm Y] connect $error_d
 

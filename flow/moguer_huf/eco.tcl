@@ -43,7 +43,16 @@ proc eco_inst {name} {
     return $inst
 }
 
-proc eco_pin_net {name pin} {
+# A patch written by hand names the master that it expects, so that a
+# database other than the one it was written for stops the stage.
+proc eco_master {inst master} {
+    if {$master ne "" && [[$inst getMaster] getName] ne $master} {
+        error "eco: [$inst getName] is [[$inst getMaster] getName], not $master"
+    }
+}
+
+proc eco_pin_net {name pin {master ""}} {
+    eco_master [eco_inst $name] $master
     set iterm [[eco_inst $name] findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: $name/$pin has no net" }
     return [$iterm getNet]
@@ -79,10 +88,11 @@ proc eco_move_pin {name pin net} {
 
 # A spare gate leaves its group's tie net, and the patch joins its pins to
 # the change. The tie net and the gate are dont_touch until then.
-proc eco_spare {name} {
+proc eco_spare {name {master ""}} {
     global eco_spare_insts eco_touched_nets
     set inst [eco_inst $name]
     if {![regexp {^spare_\d+_\d+$} $name]} { error "eco: $name is not a spare gate" }
+    eco_master $inst $master
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
