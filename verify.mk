@@ -68,14 +68,15 @@ bench-check-partition:
 
 # The bench's errors test runs on the cases of eco/cases, whose tree
 # descriptions count a symbol above 11 that no state decodes. The frozen RTL
-# must fail it on the literal port, delivering the Design Specification's
-# example (block 0) without lit_error, and the ECO's patched copy must pass.
+# must fail it on the literal port in both passes of the test, exactly on
+# the blocks of the generated alphabet.hex and with no other complaint than
+# the ERROR register's for those blocks. The ECO's patched copy must pass.
 FSE_SYMBOL_CASES   := eco/cases
 FSE_SYMBOL_WORK    := $(BUILD)/fse_symbol_test
 FSE_SYMBOL_SEED    := 1
 FSE_SYMBOL_FROZEN  := rtl
 FSE_SYMBOL_ECO      = $(ECO_DIR)/rtl
-FSE_SYMBOL_MISS    := check: block 0 beat 0 has count 8 last 1 error 0, expected count 8 last 1 error 1
+FSE_SYMBOL_ERRORS   = $(FSE_SYMBOL_CASES)/errors
 FSE_SYMBOL_GATES   := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
                           asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 FSE_SYMBOL_BENCH    = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
@@ -111,13 +112,15 @@ fse-symbol-test: eco-rtl
 	            $$(grep -c 'check: block .* error 0, expected .* error 1' $$run.log); \
 	    done; \
 	    echo; \
+	    python3 $(CURDIR)/scripts/alphabet_misses.py frozen.log $(abspath $(FSE_SYMBOL_ERRORS)) > misses.txt 2>&1; \
+	    misses=$$?; \
 	    if [ "$$(cat frozen.status)" != 0 ] && grep -q '^test errors ran' frozen.log \
-	       && grep -qx 'BENCH FAIL' frozen.log && grep -qF '$(FSE_SYMBOL_MISS)' frozen.log; then \
-	        echo "frozen: fails on the literal port, as it must"; \
+	       && grep -qx 'BENCH FAIL' frozen.log && [ $$misses = 0 ]; then \
+	        echo "frozen: fails on the literal port on the listed blocks alone, as it must"; \
 	    else \
-	        echo "frozen: FAIL, no completed run that misses lit_error on block 0"; verdict=FAIL; \
+	        echo "frozen: FAIL, no completed run that misses lit_error on the listed blocks alone"; verdict=FAIL; \
 	    fi; \
-	    grep 'check: block\|descriptor [0-9]*:\|errors: ERROR' frozen.log | head -4 | sed 's/^/    /'; \
+	    sed 's/^/    /' misses.txt; \
 	    if [ "$$(cat eco.status)" = 0 ] && grep -q '^test errors ran' eco.log && grep -qx 'BENCH PASS' eco.log \
 	       && ! grep -qx 'BENCH FAIL' eco.log; then \
 	        echo "eco: passes"; \

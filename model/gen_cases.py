@@ -119,6 +119,7 @@ class Case:
         self.rng = random.Random(f"{seed}:{draw_key or name}")
         self.entries = []
         self.errlines = []
+        self.alphabet = []
         self.current = None
 
     # section helpers
@@ -229,6 +230,9 @@ class Case:
                         [f"{line:09x}" for line in (self.errlines or [0])], banner)
         model.write_hex(os.path.join(directory, "causes.hex"),
                         [f"{error_bits(result):x}" for result in self.results], banner)
+        if self.alphabet:
+            model.write_hex(os.path.join(directory, "alphabet.hex"),
+                            [f"{block:08x}" for block in self.alphabet], banner)
 
     def summary(self):
         errors = sum(r.error for r in self.results)
@@ -803,19 +807,23 @@ STRAY_COUNTS = [
 ]
 
 
-def stray_count_tree(weight_set, rng, accuracy_log, symbol, count):
-    """FSE tree description of a weight set that also gives a count to a
-    symbol above 11. The weight stream's states never decode that symbol."""
+def stray_count_tree(weight_set, rng, accuracy_log, strays):
+    """FSE tree description of a weight set that also gives counts to
+    symbols above 11 (strays maps symbol to count, in symbol order). The
+    weight stream's states never decode those symbols."""
     listed = encode.listed_weights(weight_set.weights)
     counts = [0] * model.FSE_SYMBOLS
     for weight in listed:
         counts[weight] += 1
     norm = encode.normalize(counts, accuracy_log, rng.random() < 0.5)
-    for _ in range(abs(count)):
+    for _ in range(sum(abs(count) for count in strays.values())):
         norm[norm.index(max(norm))] -= 1
     assert all(norm[weight] for weight in set(listed))
     last = max(weight for weight in range(len(norm)) if norm[weight])
-    norm = norm[:last + 1] + [0] * (symbol - last - 1) + [count]
+    norm = norm[:last + 1]
+    for symbol, count in strays.items():
+        assert symbol >= len(norm)
+        norm += [0] * (symbol - len(norm)) + [count]
     body = encode.write_ncount(norm, accuracy_log) + encode.fse_encode(listed, norm, accuracy_log, rng)
     assert len(body) < 128
     return bytes([len(body)]) + body
@@ -833,20 +841,51 @@ def deep_set(rng):
     return weight_set
 
 
+# Early-stop streams end at line offset 7, so the lane uses up the line read
+# first within two chunks and asks for another while its first reads are
+# still out. Seven lines keep one to ask for after a full prefetch window.
+STOP_TAIL  = 8
+STOP_LINES = 7
+
+
+def early_stop_stream(literals, weight_set, start, rng):
+    """Random lines under a coded tail, ending STOP_TAIL bytes into a line
+    for a stream that starts at line offset start. Every lookup of the
+    count finds its 11 bits in the last STOP_TAIL bytes."""
+    coded = encode.encode_stream(literals, weight_set)
+    length = STOP_LINES * model.LINE_BYTES + (STOP_TAIL - start) % model.LINE_BYTES
+    stream = bytes(rng.getrandbits(8) for _ in range(length - len(coded))) + coded
+
+    table = weight_set.table()
+    bits = model.BackwardBits(stream)
+    done = 0
+    while done < len(literals):
+        assert 8 * len(stream) - bits.bits_left + model.TABLE_LOG <= 8 * STOP_TAIL
+        first, second, total, first_bits, two = model.entry_fields(table[bits.peek(model.TABLE_LOG)])
+        pair = two and done + 2 <= len(literals)
+        done += 2 if pair else 1
+        bits.bits_left -= total if pair else first_bits
+    return stream
+
+
 def case_fse_symbols(seed):
     """Tree descriptions that count a symbol above 11, each followed by a
     Treeless block coded with the weights that it describes, then a good tree
-    and a Treeless block on it. Written as an errors case for the bench."""
+    and a Treeless block on it. Written as an errors case for the bench, with
+    the blocks that the alphabet rule puts in error listed in alphabet.hex.
+    Rounds of early-stopping streams in every slot close the case."""
     case = Case("errors", seed, draw_key="fse symbols", base=EXAMPLE_ADDR)
     rng = case.rng
     source = TextSource(random.Random(rng.getrandbits(32)))
 
     def stray(section, note):
         case.current = None
+        case.alphabet.append(len(case.entries))
         return case.add(section, "tree fse_description", None, note)
 
     def treeless_in_error(weight_set, four):
         literals = draw(rng, weight_set, rng.randint(6, 90))
+        case.alphabet.append(len(case.entries))
         case.add(encode.encode_section(literals, weight_set, None, four), "tree invalid set", None,
                  "treeless after a stray count")
 
@@ -877,13 +916,24 @@ def case_fse_symbols(seed):
         else:
             weight_set = small_alphabet_set(rng, rng.randint(2, 4))
         literals = draw(rng, weight_set, rng.randint(20, 120))
-        tree = stray_count_tree(weight_set, rng, accuracy_log, symbol, count)
+        tree = stray_count_tree(weight_set, rng, accuracy_log, {symbol: count})
         stray(encode.encode_section(literals, weight_set, tree, four),
               f"symbol {symbol} count {count}, accuracy log {accuracy_log}")
         treeless_in_error(weight_set, four)
         if index % 4 == 0:
             treeless_in_error(weight_set, not four)
         good(not four if index % 2 else four, 5 if accuracy_log == 6 else 6)
+
+    # Weights up to 11, then a count field of 0 for symbol 12, a zero run
+    # over 13 and a count of -1 for 14. Only the count of 14 breaks the
+    # rule, and the decoder must walk the zero counts above 11 to reach it.
+    weight_set = deep_set(rng)
+    literals = draw(rng, weight_set, rng.randint(60, 200))
+    tree = stray_count_tree(weight_set, rng, 6, {12: 0, 14: -1})
+    stray(encode.encode_section(literals, weight_set, tree, True),
+          "symbol 12 count 0, symbol 14 count -1, accuracy log 6")
+    treeless_in_error(weight_set, True)
+    good(False, 5)
 
     # weight 11, the alphabet's top, in a good FSE description
     good(True, 6, deep_set(rng), 300)
@@ -894,7 +944,39 @@ def case_fse_symbols(seed):
     entry.gap = 96
     entry.errline = 2
     good(False, 6)
+
+    # Early stops, then a good block in each slot (Design Review, finding 5).
+    # Every stream reaches its count in the line read first, while the lines
+    # below it are still being read at the errors test's latency. A lane that
+    # reported idle with reads out would have its clock stopped when they
+    # return and keep counting them, losing at least one more place of its
+    # six-line prefetch window (Design Specification, section 3.3) each
+    # round. After six rounds it could never request a line.
+    stop = random.Random(f"{seed}:fse symbols:early stop")
+    weight_set = small_alphabet_set(stop, 3)
+    tree = encode.tree_for(weight_set, "direct", stop)
+    tree_offset = 2
+    for round_index in range(6):
+        for slot in range(4):
+            block_tree = tree if round_index == slot == 0 else b""
+            literals = draw(stop, weight_set, 16)
+            streams = []
+            start = (tree_offset + len(block_tree) + 6) % model.LINE_BYTES
+            position = 0
+            for count in model.stream_counts(len(literals), True):
+                streams.append(early_stop_stream(literals[position:position + count], weight_set, start, stop))
+                position += count
+                start = STOP_TAIL
+            block_type = model.BLOCK_COMPRESSED if block_tree else model.BLOCK_TREELESS
+            section = encode.Section(block_type, len(literals), block_tree, streams, True)
+            entry = case.add(section, "stream 0 bits", weight_set, f"early stop, round {round_index}, slot {slot}")
+            entry.tree_offset = tree_offset
+            case.current = weight_set
+    for slot in range(4):
+        case.treeless(draw(stop, weight_set, stop.randint(300, 600)), True,
+                      note=f"good block after the early stops, slot {slot}")
     case.finish()
+    assert case.alphabet == [n for n, result in enumerate(case.results) if "tree" in result.causes]
     return case
 
 
