@@ -61,3 +61,24 @@ moguer_huf_eco1,setup_slack_ns,0.034807
 moguer_huf_eco1,synth_cells,73365
 moguer_huf_eco1,timed_endpoints,99656
 moguer_huf_eco1,wire_length_um,1.65062e+06
+moguer_huf_eco2,bench_cycles,48215
+moguer_huf_eco2,bench_idle_end_ns,48036
+moguer_huf_eco2,bench_idle_start_ns,46037
+moguer_huf_eco2,bench_lanes,4
+moguer_huf_eco2,bench_literals_per_kcycle,9582
+moguer_huf_eco2,bench_load_end_ns,45999
+moguer_huf_eco2,bench_load_start_ns,98
+moguer_huf_eco2,bench_tiny_literals_per_kcycle,1116
+moguer_huf_eco2,cell_area_um2,14966.4
+moguer_huf_eco2,core_area_um2,192247
+moguer_huf_eco2,die_area_um2,196087
+moguer_huf_eco2,excepted_endpoints,0
+moguer_huf_eco2,exceptions,2
+moguer_huf_eco2,hold_slack_ns,0.01053
+moguer_huf_eco2,literals_per_kcycle_per_lane,2395.5
+moguer_huf_eco2,period_ns,0.952
+moguer_huf_eco2,power_mw,484.802
+moguer_huf_eco2,setup_slack_ns,0.022497
+moguer_huf_eco2,synth_cells,72745
+moguer_huf_eco2,timed_endpoints,87900
+moguer_huf_eco2,wire_length_um,1.54558e+06

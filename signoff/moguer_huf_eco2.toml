@@ -185,11 +185,14 @@ patch = "tests/faults/regen_over_limit.patch"
 build = "make --no-print-directory eco-rtl"
 fails = "bench:run/test=reject"
 
+# On the patched RTL the backpressure run's draws no longer leave a lane
+# with reads out when it goes idle, so the change's own errors run, whose
+# lanes stop early six rounds in a row, covers the finding.
 [[fault]]
 name  = "idle_with_reads_out"
 patch = "tests/faults/idle_with_reads_out.patch"
 build = "make --no-print-directory eco-rtl"
-fails = "bench:run/test=backpressure"
+fails = "bench:run/test=errors,cases=cases"
 
 [[fault]]
 name  = "ready_behind_reset"
