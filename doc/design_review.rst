@@ -78,7 +78,8 @@ The findings are listed in the following table.
        at zero.
      - ``backpressure`` (a lane idle with reads out takes the next block and
        the slot hangs), ``errors`` (early stop with many lines to read, then a
-       valid block in the same slot; read error mid-stream)
+       valid block in the same slot; read error mid-stream), and on
+       release 1.4's patched RTL ``errors`` on ``eco/cases`` (finding 60)
    * - 6
      - A descriptor offered as ``rst_n`` falls is accepted at the edge that
        clears the queue and never produces a block.
@@ -638,3 +639,84 @@ in the following table.
      - Section 2.3 now counts the three copies of the table write's valid
        that one register replaces.
      - Reading of section 2.3
+
+7 Weight alphabet rule
+======================
+
+Release 1.4 flags an FSE weight description that gives a count to a symbol
+above 11 by ECO on release 1.3's routed top (Design Specification, section
+3.4). The change was reviewed once the patch, the spare-gate wiring and the
+test stood, by a reviewer who had no part in the change and had only the
+requirements, the changed sections, the patch, the wiring and the test. The
+reviewer simulated the FSE unit alone on release 1.3's RTL and on the
+patched copy with thirteen descriptions, traced the error register's next
+state in the final netlist, and worked a count for symbol 12 that ends the
+description, counts of -1, 0 and above for symbols of 12 and above, zero
+runs past symbol 11 and up to 255, two stray counts, the rule's error in
+the cycle of another fault, of ``clear`` and of reset, both accuracy logs,
+one and four streams, the Treeless blocks after, a correct tree with weight
+11, and the weight decoder's clock gate in F_APPLY. Each behaved as the
+sections state, and no description that release 1.3 decoded correctly and
+that the rule allows is now rejected. The sign-off run of the ECO added
+finding 60. The findings and the changes that followed are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 56
+     - No case gives a count of 0 to a symbol above 11, so the rule's
+       exemption of such counts is never exercised.
+     - Minor
+     - The case set gains a description that counts 0 for symbols 12 and
+       13 before a count of -1 for symbol 14. No test at the ports can tell
+       the exemption apart, since a description that reaches symbol 12 is
+       in error either way.
+     - ``fse-symbol-test`` (block 43)
+   * - 57
+     - The test on release 1.3's RTL requires only block 0's miss, so a
+       case set in which release 1.3 flags some stray counts would still
+       pass it.
+     - Minor
+     - The generator lists the blocks that the rule puts in error, and the
+       test requires release 1.3 to miss exactly those in each pass of the
+       ``errors`` test, with no other complaint than those that follow.
+     - ``fse-symbol-test``
+   * - 58
+     - The spare-gate wiring names its nets by generated instance names and
+       its spares by position, so on another database it would wire other
+       logic without a complaint.
+     - Minor
+     - The wiring checks each driver's and each spare's cell before it
+       joins them, and the final netlist is proved equal to the patched
+       RTL. The wiring holds for release 1.3's routed top alone, which the
+       base flow rebuilds byte for byte.
+     - ECO stage, equivalence (own check and sign-off)
+   * - 59
+     - No check reads which lines a block in error reads, so a fix that
+       flagged the block but let its lanes read the streams would pass.
+     - Minor
+     - None in the test: a block marked bad at its command reads nothing
+       (Design Specification, section 3.3), and the equivalence of the
+       final netlist with the patched RTL covers the gates. Listed as
+       open.
+     - Reading of section 3.3; equivalence
+   * - 60
+     - On the patched RTL the fault of finding 5 (a lane idle with reads
+       out) no longer fails the ``backpressure`` run: the decoder flags
+       a description of the locked ``errors`` case at once, every later
+       block starts 88 cycles earlier, and the memory's latency draws no
+       longer leave a lane with enough reads out. No locked run fails on
+       the fault.
+     - Moderate
+     - The change's own case set gains six rounds of four-stream blocks
+       whose lanes stop early with reads out, on which the fault's lane
+       hangs. The fault's entry in the ECO's sign-off configuration names
+       that run.
+     - ``errors`` on ``eco/cases``; sign-off faults check (run FT3)

@@ -73,9 +73,9 @@ For chip integration the following holds.
   (mean 555.6 ps), and ``reg_clk``'s 550.9 to 622.0 ps (mean 586.4 ps),
   so ``reg_clk`` may arrive 101.4 ps before to 89.6 ps after ``clk`` at the
   pins (view check of the release build, ``view_check_clocks.rst``). The
-  slow view's hold arcs of ``m_axi_arready`` and ``m_axi_rvalid`` are 5.4
-  and 6.4 ps above the level's own timing, which asks more hold of the
-  integration than the layout needs (section 9).
+  slow view's hold arcs of ``m_axi_arready`` and ``m_axi_rvalid`` are 5.54
+  and 6.40 ps above the level's own timing (run V4), which asks more hold
+  of the integration than the layout needs (section 9).
 - The top holds 89 groups of spare gates (three NAND2, three NOR2, two
   inverters, two AOI22, a BUFx2 and an HB1 delay cell, inputs tied low) on
   a 27 um grid over the middle and north bands, for a metal-only change.
@@ -85,6 +85,25 @@ For chip integration the following holds.
   the slow corner, so scan enable must settle 2.85 ns before the next
   clock edge there; the other figures of sections 2 to 8 are release
   1.1's, measured in RL3, unless a row names release 1.3.
+
+Release 1.4 changes the top of release 1.3 by a metal-only ECO (Release
+Notes, section 8): the weight decoder flags a tree description that counts
+a symbol above 11. For chip integration the following holds.
+
+- Four spare gates of group 71 are wired and nine nets are routed again.
+  No cell is added, removed, resized or moved, fill included, so the pins,
+  outline, placement, clock tree and base layers are release 1.3's (the
+  ECO's frozen check), and the sign-off figures of the top are release
+  1.3's (run ST10).
+- ``make handoff-eco2`` writes the top's hand-off views, and the release
+  package holds them as the top's. The abstract is release 1.3's, byte for
+  byte. The timing views, netlist, SPEF and GDS are new files and must be
+  taken again, but the views' arcs differ from release 1.3's by at most
+  0.02 ps, and the view check lists the same two hold arcs with the same
+  figures.
+- The top holds 88 groups of spare gates with every cell free and group 71
+  with six of its ten logic cells free (two NAND2, one NOR2, one inverter,
+  two AOI22) besides its buffer and delay cell.
 
 Sign-off figures are those of the runs' sign-off reports, and the figures
 that the sign-off runs do not record were measured on each build by the
@@ -573,3 +592,16 @@ and one with a pin moved off its edge, Liberty views with a setup,
 clock-to-output or clock tree arc moved by 50 ps and one without a hold arc,
 and sessions that are missing or were measured on another netlist. The check
 fails on each.
+
+A failure of the check passes CI only where ``signoff/pending`` lists it
+with a figure for each failing arc (level, corner, port, kind and clock,
+with the most that the view may stand off), and only when every failure in
+the check's reports is such an arc within its figure. Any other failure of
+either level fails, a missing or moved pin, a missing view, a crashed
+session or an unread report line among them. The slow views of release
+1.3's top and of release 1.4's are listed with two hold arcs,
+``m_axi_arready`` at +5.54 ps and ``m_axi_rvalid`` at +6.40 ps (runs V4 and
+E2). The self-test also gives the gate a partition LEF without a pin and
+with a pin moved, a missing Liberty view, a third arc off, a listed arc
+0.01 ps over its figure or off on the other side, crashed sessions and a
+report cut short, and the gate fails on each.

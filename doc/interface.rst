@@ -204,11 +204,12 @@ literal values are undefined. A block is in error when any of the following
 holds.
 
 - Its tree description is in error: a read of it is in error; hb is 0; the FSE
-  table's accuracy log is above 6 or its description is malformed; its weight
-  bitstream is empty or its last byte is 0; more than
-  255 weights are decoded; a weight is above 11; the weights sum to 0; the
-  table log is above 11; the remainder for the last weight is not a power of
-  two; there are fewer than two, or an odd number of, weight-1 symbols.
+  table's accuracy log is above 6, or its description is malformed or gives
+  a count to a symbol above 11; its weight bitstream is empty or its last
+  byte is 0; more than 255 weights are decoded; a weight is above 11; the
+  weights sum to 0; the table log is above 11; the remainder for the last
+  weight is not a power of two; there are fewer than two, or an odd number
+  of, weight-1 symbols.
 - Its tree description does not fit: tree size + 7 + ``s1`` + ``s2`` + ``s3``
   is above ``comp`` (four streams), or tree size + 1 is above ``comp`` (one
   stream).

@@ -380,8 +380,8 @@ frozen interface and the goals of release 1.3 among them (cell area at
 most 15,090 um2, throughput not below 9,582 and 1,116 literals per 1,000
 cycles, workload power not above 485.32 mW). The partition passes with the
 release bars. The own checks pass but the top's view check, whose slow
-view gives two hold arcs 5.4 and 6.4 ps from the level's timing against
-5 ps; that miss stands in ``signoff/pending``. The partitions' power on the
+view gives two hold arcs 5.54 and 6.40 ps from the level's timing against
+5 ps (run V4); that miss stands in ``signoff/pending``. The partitions' power on the
 workload rose by 0.42 mW each, because one read data register now serves
 all four partitions' pins, and a register set for each pair, which took
 that back, cost about 300 um2 (run record A1).
@@ -398,3 +398,99 @@ with ``make release`` of that commit (section 6.3), which builds release
 1.1's top and makes the ECO on it; releases 1.0 and 1.1 from their commits
 as section 5.3 says. The partition's GDS is the same in all four
 (``1b4d2026443d7775...``).
+
+8 Release 1.4
+=============
+
+Release 1.4 is a functional fix made by a metal-only ECO on release 1.3's
+routed top. The FSE weight decoder now flags a tree description that gives
+a count to a symbol above 11 even when no state decodes that symbol
+(Design Specification, section 3.4), so the block leaves in error, its
+streams are not read, ``ERROR.tree`` is set and Treeless blocks after it
+are in error until a correct tree (Interface Specification, section 5.2).
+Every description that release 1.3 decoded correctly and that the rule
+allows decodes as before, and the locked testbench passes unchanged with
+release 1.3's cycles.
+
+The rule is stricter than some decoders: the reference decoder that the
+model is checked against accepts some such descriptions, the Design
+Specification's example among them. A frame whose weight description
+counts a symbol above 11 is in error in this block.
+
+``rtl/`` is still release 1.3's. The change is the patch
+``eco/fse_symbol_count.patch``, which the build applies to a copy of the
+RTL, and four spare gates of release 1.3's layout (group 71, beside the
+FSE unit) carry it, wired by ``eco/fse_symbol_count.tcl``. No cell is
+added, removed, resized or moved, fill included, so the base layers are
+release 1.3's, and nine nets are routed again (run record E2). The
+partition is release 1.0's, unchanged. CI now fails on any failure of the
+view check but the two listed arcs within their figures, and when a
+level's hand-off views are missing.
+
+Release 1.4 is commit 2943d4f. Its package was made from a clean
+checkout of that commit by ``make release`` in run RL10 (128 minutes on
+eight threads beside a CI run, a build of 18 GB), which rebuilt release
+1.3's top and the ECO's byte for byte. The later commits change records
+and documents, which ``make release`` does not use.
+
+8.1 Figures before and after
+----------------------------
+
+Release 1.3's figures come from release run RL9 and release 1.4's from
+sign-off run ST10, which release run RL10 repeated figure for figure.
+
+=======================================  ===================  ===================
+Figure                                   Release 1.3          Release 1.4
+=======================================  ===================  ===================
+Cells added, removed, resized, moved     --                   0, 0, 0, 0
+Nets routed again                        --                   9
+Spare gates in use                       none                 4 of 1,157
+Setup WNS, top, slow                     +22.5 ps             +22.5 ps
+Hold WNS, top, fast                      +10.5 ps             +10.5 ps
+Error register's next state, setup       +96.7 ps             +37.5 ps
+Top cell area (cell_area_um2)            14,966.4 um2         14,966.4 um2
+Top cells synthesized                    72,513               72,745
+Literals per 1,000 cycles, workload      9,582                9,582
+Literals per 1,000 cycles, tiny case     1,116                1,116
+Sign-off workload power, top             484.80 mW            484.80 mW
+Idle standard-cell power, share of load  1.19%                1.19%
+Flat timing, setup / hold                +12.3 / +10.4 ps     +12.3 / +10.4 ps
+Equivalence points, top                  5,000                5,000
+Mutants, top, all / control              24 of 30 / 18 of 20  24 of 30 / 18 of 20
+Top GDS, SHA-256                         4d7ef9ddf0484aa4...  4f1c769ec9bd1618...
+=======================================  ===================  ===================
+
+The setup figure of the error register is the router's extracted reading
+at the slow corner (run E2).
+
+8.2 Status
+----------
+
+Release 1.4 is not signed off at the top, for the reason that releases
+1.1 to 1.3 are not: the ECO's mutant draw holds the same six survivors,
+none in the patched logic, and the sign-off command's proof step cannot
+decide them at the top's size, so the row stands in ``signoff/pending``
+as a fault of the command ('tool:'). Every other check of the ECO's
+configuration passes with the release bars, its frozen check among them
+(ports, pins, pin order, outline, placement, base layers and clock tree
+held to release 1.3's top). The partition passes with the release bars.
+The own checks pass but the view check, whose two listed arcs are release
+1.3's, 5.54 and 6.40 ps, within their figures. The faults of the review's
+findings are caught 12 of 12 (run FT3), the fault of finding 5 by the
+change's own ``errors`` run, since the locked bench's draws no longer meet
+it on the patched RTL (Design Review, finding 60).
+
+8.3 Rebuilding each release
+---------------------------
+
+Release 1.4 is rebuilt from a clean checkout of its commit with ``make
+release``. It builds both levels of release 1.3 from RTL, prints the
+checksums of their GDS files, makes the ECO (``make handoff-eco2``), runs
+the sign-off command with ``--release`` on the partition and on the ECO's
+configuration (``signoff/moguer_huf_eco2.toml``), runs the own checks of
+the base levels and of the ECO (``make own-checks eco-own-checks``), and
+packages the partition with the ECO's top. Release 1.3's top is the base
+of release 1.4, and the GDS that release 1.4's run rebuilds from it must
+equal release 1.3's (``4d7ef9ddf0484aa4...``) byte for byte. Releases 1.0
+to 1.3 are rebuilt from their own commits as sections 5.3, 6.3 and 7.3
+say.

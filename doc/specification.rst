@@ -1137,6 +1137,11 @@ The spares take 0.64% of the top's cell area of 14,966.4 um2, which counts
 no taps, and 1.0% of the layout's 115,990 cells and taps. The farthest
 register of the two bands stands 23.5 um from a group.
 
+Release 1.4 makes section 3.4's alphabet rule on group 71, 8 um from the
+FSE unit's error register: a NAND2, two NOR2 and an inverter OR the
+existing F_APPLY, symbol and count terms into the register's next state,
+in the metal layers alone (run record E2). The other 88 groups are free.
+
 8 Verification
 ==============
 
@@ -1148,7 +1153,10 @@ Interface Specification. It covers the sustained workload, single-stream and
 Treeless sections, every rejected field, tree, stream and read errors,
 back-pressure on every port, register access, and each reset alone and both
 together in mid-traffic. The partitions are tested where they stand, by the
-top's testbench.
+top's testbench. The testbench takes its cases from a folder, so release 1.4's
+change has a case set of its own (``eco/cases``), on which the ``errors``
+test covers the alphabet rule of section 3.4 and lanes that stop early
+with reads out.
 
 The testbench does not reach inside the design, so it checks the clock-gate
 rules of section 3.3 at the clock pins of the SRAM macros, whose models
