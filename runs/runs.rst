@@ -141,6 +141,15 @@ FP2    cb5d16c     moguer_huf       proof           --        --           --   
 LS3    6492a77     moguer_huf       lockstep        --        --           --         --        --     3 seeds pass with the command-hold assertion; self-test 7 of 7
 RL9    b739860     both             release         +22.5     0            +10.5      --        0      release 1.3: partition PASS, top FAIL on mutants alone ('tool:'), package 49 files
 CI7    980e30a     both             CI              --        --           --         --        --     pass in 21 min 46 s, clean clone, empty HOME; view check passes as listed
+V4     5a36dea     moguer_huf       view check      --        --           --         --        --     A12 through the narrowed gate: 2 listed arcs within +5.54/+6.40 ps; 5 bad inputs fail
+E2     ff7506a     moguer_huf_eco2  ECO, checks     0.0       0.0          0.0        --        0      4 spare gates, none added, 9 nets rerouted, error pin +37.5 ps; own checks pass, view check as listed
+SP7    2b2fac9     huf_partition    sign-off        +86.8     0            +10.4      --        0      SIGNOFF PASS, 29 checks; partition GDS byte for byte release 1.0's
+ST10   f6ff18a     moguer_huf_eco2  sign-off        +22.5     0            +10.5      --        0      29 pass, frozen 7 of 7 (base layers held); FAIL: mutants ('tool:'), faults 11 of 12
+MT5    f6ff18a     moguer_huf       mutants         --        --           --         --        --     base top on version 1.6d: 24 of 30 / 18 of 20, same six survivors, none decided
+FS1    2398144     moguer_huf_eco2  bench           --        --           --         --        --     release 1.3 misses exactly the 25 listed blocks a pass; the patched copy passes
+FT3    2943d4f     moguer_huf_eco2  faults          --        --           --         --        --     12 of 12, finding 5 by the errors run on eco/cases
+RL10   2943d4f     both             release         +22.5     0            +10.5      --        0      release 1.4: partition PASS, ECO top FAIL on mutants alone ('tool:'), package 48 files
+CI8    2943d4f     both             CI              --        --           --         --        --     pass in 33 min 13 s beside RL10, clean clone, empty HOME; ECO GDS equal E2's
 =====  ==========  ===============  ==============  ========  ===========  =========  ========  =====  ==================
 
 2 Records
@@ -186,6 +195,10 @@ CI7    980e30a     both             CI              --        --           --   
 - ``a1_area_recovery.rst``: release 1.3's area and hold recovery at the
   top, from the hold census H2 through trials A1 to A11 to layout A12 and
   its sign-off runs SP6 and ST9.
+- ``e2_fse_symbol_eco.rst``: release 1.4's weight alphabet rule by
+  metal-only ECO on layout A12, its test, sign-off and own checks, and the
+  view check's narrowed gate (runs E2, FS1, SP7, ST10, FT3 and V4).
+- ``rl10_release.rst``: the release run of release 1.4.
 
 Run V1 is the view check on the build that ST3 signed off, read in place; its
 figures and tolerance are in the Chip Integration Notes, section 9. Run V2 is
